@@ -285,9 +285,10 @@ sees the core in reset, a pending access ends with ``apb_slverr`` = 1 and
 read data 0, and a new access completes that way in its first access cycle.
 An access whose setup cycle is sampled while ``rst_n`` is low ends with
 ``apb_slverr``; one whose setup cycle is four or more ``apb_clk`` edges after
-``rst_n`` rose is performed. Because the core reset outlasts the APB side's
-view of it, an access that ended with ``apb_slverr`` is never performed
-later, and whatever it did before the reset is cleared by the reset.
+``rst_n`` rose is performed. With the minimum reset length the APB side has
+dropped its request before the core reset is released, so an access that
+ended with ``apb_slverr`` is never performed later, and whatever it did
+before the reset is cleared by the reset.
 
 An APB reset alone leaves the core domain untouched. An access cut short by
 it is performed at most once, with the address and data that were offered,

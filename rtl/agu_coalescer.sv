@@ -1,0 +1,104 @@
+module agu_coalescer
+  import agu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic                   head_valid,
+  input  logic [WAVE*LINE_W-1:0] head_line,
+  input  logic [WAVE*BYTE_W-1:0] head_byte,
+  input  logic [WAVE-1:0]        head_live,
+  input  logic [WAVE-1:0]        head_straddle,
+  input  logic [WAVE-1:0]        head_join,
+  input  logic [WAVE-1:0]        head_below_last,
+  input  logic                   head_one_run,
+  input  logic [WAVE-1:0]        head_zero,
+  input  logic [7:0]             head_tag,
+  input  logic                   head_store,
+  input  logic [1:0]             head_size,
+
+  input  logic can_take,
+  output logic take,
+  output logic pop,
+
+  output logic [LINE_W-1:0]      request_line,
+  output logic [WAVE-1:0]        request_lanes,
+  output logic [WAVE*BYTE_W-1:0] request_offset,
+  output logic [WAVE-1:0]        request_zero,
+  output logic [1:0]             request_size,
+  output logic                   request_store,
+  output logic [7:0]             request_tag,
+  output logic                   request_first,
+  output logic                   request_last,
+  output logic                   request_split
+);
+
+  function automatic logic [WAVE-1:0] prefix_or(input logic [WAVE-1:0] lanes);
+    logic [WAVE-1:0] result;
+    result = lanes;
+    for (int step = 1; step < WAVE; step = step * 2) begin
+      result = result | (result << step);
+    end
+    return result;
+  endfunction
+
+  logic            first;
+  logic [WAVE-1:0] remaining;
+  logic [WAVE-1:0] pending;
+
+  assign pending = first ? head_live : remaining;
+
+  // next run
+  logic [WAVE-1:0] from_start;
+  logic [WAVE-1:0] past_start;
+  logic [WAVE-1:0] start;
+  logic [WAVE-1:0] cut;
+  logic [WAVE-1:0] run;
+  logic            last;
+
+  assign from_start = prefix_or(pending);
+  assign past_start = from_start << 1;
+  assign start = pending & ~past_start;
+  assign cut = prefix_or(~head_join & past_start);
+  assign run = from_start & ~cut;
+
+  // last run when no pending lane lies below the final run start
+  // the first run reads a bit prepared at the skid input, which keeps hold_next short
+  assign last = first ? head_one_run : ~|(remaining & head_below_last);
+
+  assign take = head_valid & can_take;
+  assign pop = take & last;
+
+  // lanes past the run stay pending
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first     <= 1'b1;
+      remaining <= '0;
+    end else if (take) begin
+      first     <= last;
+      remaining <= pending & cut;
+    end
+  end
+
+  // request fields
+  always_comb begin
+    request_line = '0;
+    for (int k = 0; k < WAVE; k++) begin
+      request_line = request_line | (head_line[k*LINE_W +: LINE_W] & {LINE_W{start[k]}});
+    end
+  end
+
+  for (genvar k = 0; k < WAVE; k++) begin : g_offset
+    assign request_offset[k*BYTE_W +: BYTE_W] = head_byte[k*BYTE_W +: BYTE_W] & {BYTE_W{run[k]}};
+  end
+
+  assign request_lanes = run;
+  assign request_zero = head_zero & {WAVE{first}};
+  assign request_size = head_size;
+  assign request_store = head_store;
+  assign request_tag = head_tag;
+  assign request_first = first;
+  assign request_last = last;
+  assign request_split = |(start & head_straddle);
+
+endmodule
