@@ -72,7 +72,8 @@
       "+test=apb +seed=7",
       "+test=core_reset +seed=8",
       "+test=apb_reset +seed=9",
-      "+test=both_resets +seed=10"
+      "+test=both_resets +seed=10",
+      "+test=both_resets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. The table
+keeps every fault that was shown, with the fix now in the specification and
+the test or run that covers it. Test names are runs of the top testbench
+(``tb/agu_top_tb.sv``, selected by ``+test=``) unless another bench is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Ready outputs come from flip-flops, so a rule that accepts a descriptor
+       write only in a cycle without an operand lets ``dw_ready`` rise only
+       during a hold, and the first write after reset waits forever. With
+       ``dw_ready`` always high, a cycle with both valids needs a read and a
+       write of the single-port macro at one edge.
+     - high
+     - One-entry write register, ``dw_ready`` = empty, ``op_ready`` low while
+       it is full, macro written at the first edge with no read result
+       waiting.
+     - ``descwrite``: write at boot, in a stream (one operand cycle lost a
+       write), behind a hold, back to back
+   * - DR-2
+     - With each stage gated by valid and not hold, a stream 1, 0, 1 leaves
+       the first wave's valid set during the gap, so the next stage loads it
+       twice. In reset the hold is high and gated stages never see the reset,
+       so phantom waves leave after it.
+     - high
+     - Valid bits on the free-running clock (clear in reset, keep under hold,
+       else take the incoming valid); only data registers are gated.
+     - ``bubbles`` (every bubble length, hold in every pipeline cycle); gate
+       simulation from all-ones and random starts; the four-state reset
+       simulation
+   * - DR-3
+     - After a completed access both toggles are 1; a core reset alone clears
+       the acknowledge and the core replays the old write. A core reset during
+       an access ends it with an error on the APB side, yet the core performs
+       it afterwards. An APB reset alone clears the request toggle and the
+       core performs an access nobody issued.
+     - high
+     - Four-phase handshake in place of toggles: the core acts only on a
+       rising request, so neither reset can start an access. ``rst_n`` is
+       synchronized into the APB domain, which then fails the pending access
+       and drops the request. The core reset lasts at least 4 ``apb_clk``
+       cycles, so the request is low before the core leaves reset.
+     - ``core_reset``, ``apb_reset``, ``both_resets``: each reset in mid-access
+       at every handshake cycle, in mid-traffic, an access in the first cycle
+       after, both together from a random state, at the minimum lengths
+   * - DR-4
+     - 60 x 45 um at 60% holds 1,620 um2 of cells, 0.062 um2 a cell for
+       26,000 cells, against about 0.085 um2 for a real ASAP7 mix: 82% before
+       scan and repair growth.
+     - high
+     - Tile sized from the trial synthesis area plus growth.
+     - trial synthesis and the tile's placed utilization, in the runs table
+   * - DR-5
+     - Just west of the centre about 1,100 nets cross a 10 um channel that
+       offers about 1,040 usable tracks with M6 over the macros, and the outer
+       queue macro needs its pin nets and hold buffers there too.
+     - high
+     - Channel height from a track count at each cut (about 18 um); a gap with
+       cell rows between the two macros of a bank.
+     - global route of the top with no overflow at the centre cut, in the
+       runs table
+   * - DR-6
+     - Chains stitched by location end on the flop nearest ``scan_out``. The
+       APB synchronizers sit at the west end beside the scan pins, so a chain
+       can end on a first stage, which the crossing check rejects.
+     - medium
+     - The stitch script keeps each synchronizer as an ordered segment that
+       never ends a chain.
+     - the chain check in the floorplan and scan check, seen to fail on a
+       chain that ends on a first stage
+   * - DR-7
+     - With 3 lanes a tile and a second pass for lanes 24 to 31, aligned
+       unit-stride waves take two cycles each, 16 lanes a cycle against 24.
+     - medium
+     - 3 lanes would need a packing sequencer; trial synthesis selected 4
+       lanes a tile, which needs none.
+     - trial synthesis count and the choice of ``LANES``, in the runs table;
+       ``workload`` measures 32 lanes a cycle
+   * - DR-8
+     - An IR split of 1% in the tile and 2% in the top leaves the dense centre
+       of the top at risk (2.7% measured for a mesh of this kind with one feed
+       point a bump) while the tile's share goes unused.
+     - medium
+     - 0.5% in the tile and 2.5% in the top, judged from bump feed points on
+       M9 at a 50 um pitch.
+     - the IR check at both levels with those sources
+   * - DR-9
+     - ``dw_ready`` and ``op_ready`` stay high during the core reset (the
+       write register is empty), so a descriptor write offered then is taken
+       and never written. A ready flop cleared by the same reset is still
+       high in the first reset cycle.
+     - high
+     - The synchronizer output clears a port enable one cycle before the
+       reset acts. ``op_ready``, ``dw_ready`` and ``rq_valid`` fall at the edge
+       at which the reset is asserted and rise only after it has ended.
+     - ``core_reset``: ready and valid outputs checked at every edge around
+       the reset, offers held across it
+   * - DR-10
+     - The top's IR analysis sees each tile only as a timing view with no
+       power, so 2.5% can pass with almost all of the logic current missing,
+       while the tile's own analysis starts at its M6 pins.
+     - medium
+     - Each tile instance is loaded at the top with the power of the tile's
+       own sign-off run at its M6 pins; a tile with zero power fails the top's
+       run.
+     - not built yet: the top's IR analysis is part of the first full pass
+   * - DR-11
+     - Nothing says who requests the second line of a straddling element, so
+       the L1 may wait for a second transfer that never comes, or never fetch
+       it.
+     - high
+     - A straddling lane is one request with ``rq_split`` = 1, and the L1
+       accesses ``rq_line`` and ``rq_line`` + 1 for it; no second request is
+       sent. The byte split is in the interface manual.
+     - ``extremes`` and ``coalesce`` (straddles at every element size); the
+       reference model

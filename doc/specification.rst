@@ -1,0 +1,334 @@
+Lupine-AGU specification
+========================
+
+Lupine-AGU is the buffer address unit of a GPU compute unit's load-store
+pipeline. It takes one wave instruction of 32 lanes a cycle, computes each
+lane's byte address from a buffer descriptor, checks it against the buffer's
+bounds, merges lanes that fall in one 128-byte line and sends the line
+requests to the L1 data cache. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C) as the top partition ``agu_top``, which holds eight hardened copies of
+the address tile ``agu_tile``, two descriptor-table macros and four
+request-queue macros.
+
+The ports, registers and cycle-level rules are given in the Lupine-AGU
+interface manual. This document gives the function, the pipeline, the
+policies behind the ports, the clocking and floorplan, and the derivation of
+the main sizes and margins.
+
+Function
+--------
+
+Descriptors
+~~~~~~~~~~~
+
+A descriptor is 128 bits wide and gives a 48-bit base, a 14-bit stride ``S``,
+a 32-bit record count, a swizzle enable, an index stride ``is`` of 8, 16, 32
+or 64 and an element size ``es`` of 2, 4, 8 or 16 bytes (the bit layout is in
+the interface manual, section Descriptor format). A buffer with ``S`` = 0 is
+raw, any other is structured. The table holds 128 descriptors in two 128 x 64
+macros, the low word in one and the high word in the other.
+
+Address
+~~~~~~~
+
+For each lane, ``off`` is the lane offset plus the 12-bit immediate, a 33-bit
+sum that does not wrap, and ``sb`` is the base plus the 32-bit scalar offset.
+Without swizzling the address is ``sb + idx*S + off``. With swizzling it is
+
+``sb + ((idx/is)*S + (off/es)*es)*is + (idx%is)*es + off%es``
+
+A raw buffer uses the same formulas with ``idx`` taken as 0. Every sum is
+taken modulo 2^48 and all arithmetic is unsigned. Because ``is`` and ``es``
+are powers of two, the divisions and remainders are shifts and masks, and
+``(idx%is)*es`` and ``off%es`` occupy disjoint bit fields.
+
+A structured lane is in range when ``idx`` < records and ``off`` < ``S``; a
+raw lane when ``off`` < records. The scalar offset takes no part in the check.
+A lane is live when its mask bit is set and it is in range. A masked-in lane
+that is out of range is a zero lane in a load, reported in ``rq_zero``, and a
+dropped lane in a store. Both kinds are counted for the APB counters.
+
+Coalescing
+~~~~~~~~~~
+
+The line of a lane is address ``[47:7]`` and its byte offset is address
+``[6:0]``. A lane straddles when its byte offset plus ``es`` exceeds 128. Live
+lanes are grouped into runs in lane order: lane ``k`` joins the run of lane
+``k-1`` when both are live, both have the same line and neither straddles.
+Each run becomes one request, and the runs of an instruction leave in lane
+order, before any run of the next instruction. An instruction with no live
+lane sends one empty request, which carries its zero lanes and asks the L1 for
+no data.
+
+A straddling lane is always a run of its own and its request has ``rq_split``
+set. The L1 serves it as one transfer that covers the end of ``rq_line`` and
+the start of ``rq_line`` + 1, so no second request is sent. The byte split is
+given in the interface manual, section Requests.
+
+The grouping depends only on neighbouring lanes. Two lanes that share a line
+but are separated by a dead lane or by a lane of another line give two
+requests, which keeps the selection logic to a single pass over the wave.
+
+Pipeline
+--------
+
+An instruction accepted at edge ``a`` moves through the stages below. Each
+stage is one register; the table gives the edge at which the stage captures
+the instruction when no hold intervenes.
+
+=====  ========================  ===============================================================
+edge   stage                     work in the cycle before the edge
+=====  ========================  ===============================================================
+a      operand registers         accept; descriptor table read addressed by ``op_desc``
+a+1    tile input (S1)           descriptor decode and broadcast to the eight tiles
+a+2    tile S2                   offset add, Booth partial products, first carry-save levels,
+                                 base plus scalar offset, range compares
+a+3    tile S3                   rest of the carry-save tree, offset row, carry-propagate add
+a+4    tile output (S4)          swizzle shift, final three-input address sum, line split,
+                                 straddle
+a+5    collection register       tile outputs brought from both ends of the strip
+a+6    skid buffer               neighbour line compare, zero and dropped lane counts
+a+7    queue write buffer        next-run select and clear, request formed
+a+8    queue macro write
+a+9    queue macro read
+a+10   request output register
+=====  ========================  ===============================================================
+
+The tile's port-to-port latency is 4 cycles and the block latency, from the
+accepting edge to the first edge at which the first request can be taken, is
+11 cycles. Both are the same in every format and mode. The limits are 9 and
+22; the spare cycles are kept unused, because the load-return path counts on
+fixed latencies and these are fixed at RTL freeze.
+
+The tile has no delay-only stage. Its three internal stages are balanced so
+that the worst path of each lies within 100 ps of the slowest.
+
+Booth recoding
+~~~~~~~~~~~~~~
+
+The stride is the same for every lane of an instruction, so it is recoded once
+at the decode point into eight radix-4 Booth digits, and the per-lane index is
+the multiplicand. The digit encoding is given in the interface manual, section
+Ports of agu_tile. The index, shifted right by ``log2(is)`` when swizzled,
+enters the partial-product selectors in S1 to S2.
+
+Flow control
+------------
+
+The tile pipelines never decide a stall. The coalescer works on the head of a
+two-entry skid buffer of whole waves. The hold is the skid buffer's "full"
+flag, computed from the next state and registered, and it is replicated in
+one flip-flop for each tile, one for the operand registers, sideband and
+descriptor table, and one for the north band. While the hold is 1, every stage
+from the operand registers to the collection register keeps its content and
+``op_ready`` is low.
+
+Because the hold is the registered full flag, a wave can enter the skid buffer
+only in a cycle in which it holds at most one wave, so it never overflows, and
+two entries are enough. With single-request instructions the coalescer empties
+one entry a cycle and the hold never rises.
+
+Every stage's valid bit is clocked on the free-running clock in every cycle.
+It is cleared by reset, keeps its value under hold and otherwise takes the
+previous stage's valid. Only the data registers sit behind clock gates, which
+are enabled by the incoming valid and not hold, and they have no reset. A
+stage that is empty therefore stays empty during a bubble, and a reset clears
+every valid bit whatever the hold does.
+
+Descriptor table
+----------------
+
+The table macros are single-port. A descriptor write is taken into a
+one-entry write register, and ``dw_ready`` is high while it is empty. While it
+is full, ``op_ready`` is low, so a read and a write never meet at one edge.
+The macro is written at the first edge at which no read result waits behind a
+hold. A read result waits while the operand stage is valid and held, and in
+that state the macro is not accessed, so its output keeps the result. An
+instruction accepted at the same edge as the write, or earlier, reads the old
+descriptor. A write costs one operand cycle.
+
+Neither reset changes the table. Its entries are undefined at power-up and
+must be written before use.
+
+Request queue
+-------------
+
+The queue holds 128 requests of 343 bits (line 41, lanes 32, offsets 224,
+zero 32, tag 8, size 2, store, first, last, split) in four 64 x 256 macros.
+Entry ``n`` lies in bank ``n[0]`` at row ``n[6:1]``, and each bank is two
+macros side by side. Entries are written and read in order.
+
+A bank serves one access a cycle. The read decision is taken from registered
+state alone: a read is issued when an entry has been written and not read and
+the prefetch, the output register and the read in flight together hold fewer
+than three requests. Where the read and the waiting write fall in the same
+bank, the read goes first and the write waits one cycle in the write buffer.
+The next read is then in the other bank, so the write waits at most one cycle.
+The prefetch has two entries, which covers the read in flight and the request
+being taken, so one request leaves every cycle while ``rq_ready`` is high. The
+coalescer stops while all 128 entries, the write buffer included, are
+allocated.
+
+Clocks and resets
+-----------------
+
+Domains
+~~~~~~~
+
+The core clock ``clk`` serves the whole pipeline, the tiles, the macros and
+the register file. The APB clock ``apb_clk`` serves only the APB protocol
+logic at the west end. The two are asynchronous. In the ``shift`` mode both
+run at 100 MHz with ``scan_en`` = 1.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``apb_rst_n`` are asynchronous at the pins. Each passes a
+two-stage synchronizer in its own domain and a third flip-flop, whose output
+is the synchronous reset of that domain. The synchronizer output also clears
+the port enable, so every ready and valid output of the domain falls at the
+same edge at which the reset is asserted and stays low until the edge after
+its release. No port therefore accepts or offers a transfer in any cycle in
+which the logic behind it is in reset.
+
+A core reset clears the pipeline's valid bits, the skid buffer, the
+coalescer, the queue pointers, the descriptor write register, the hold,
+``CTRL``, the counters and the core side of the APB handshake. Instructions in
+flight and queued requests are discarded, and a request offered on the port
+is withdrawn. An APB reset clears the APB protocol state, the request flag and
+the acknowledge synchronizer, and leaves the core domain untouched.
+
+``rst_n`` is also synchronized into the APB domain, so that the APB side
+knows when the core is in reset. No reset is needed the other way, because
+the handshake does not depend on the APB side's state after an APB reset (see
+below).
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Both resets must be held low for at least 4 ``apb_clk`` cycles and at least 4
+``clk`` cycles (40 ns in the functional mode). The core reset is asserted
+within 3 ``clk`` edges (3 ns) and clears the pipeline at the next edge. The
+APB side sees it within 3 ``apb_clk`` edges (30 ns), then drops its request
+and ends any pending access with ``apb_slverr``. With 40 ns the request is
+low before the core reset is released, so the core never performs an access
+that the APB side has already failed. For the APB reset, 4 ``apb_clk`` cycles
+cover its own two synchronizer stages and the reset flip-flop with one cycle
+to spare.
+
+APB crossing
+~~~~~~~~~~~~
+
+An access crosses by a four-phase handshake. The APB side holds the address,
+direction and write data in registers without reset, raises the request once
+the synchronized acknowledge is low, and waits for the synchronized
+acknowledge. The core side synchronizes the request in two stages, performs
+the access in the one cycle in which the synchronized request is high and its
+acknowledge is low, stores the read data and error flag in hold registers and
+raises the acknowledge, which falls again when the request has fallen. The
+APB side takes the held read data once the acknowledge has crossed, drops the
+request and completes the access with ``apb_ready``.
+
+The core acts only on a rising request, so a reset of either side cannot make
+it repeat an access. An APB reset that cuts an access short leaves the held
+address and data as they were, so the core performs at most that access, once.
+A core reset clears the acknowledge and every register that an access can
+change, and the minimum length above makes sure that the request is low when
+the core leaves reset.
+
+Test and scan
+-------------
+
+The design has full scan. After placement every flip-flop is replaced by the
+kit's scan flip-flop (``SDFH``), and the flops are stitched by location into
+chains of their own clock domain: four chains on ``clk`` and one on
+``apb_clk`` at the top, and four on ``clk`` in each tile. A top ``clk`` chain
+passes the matching chain of each tile from ``u_tile0`` to ``u_tile7`` and
+then the top's own flops. The kit's scan flop has only an inverted output,
+so the data invert at every stage. Every clock gate takes ``scan_en`` on its
+test enable, so every register shifts in the ``shift`` mode.
+
+Each synchronizer lies on its chain as an ordered segment, first stage then
+second, and no chain ends on a first stage.
+
+Floorplan and clocking
+----------------------
+
+The unit is a strip about 5:1 between the vector register file on the south
+and the L1 data cache on the north. The eight tiles sit in one row along the
+south edge above a south strip for the operand registers and port buffers.
+The north band holds the macros, the collection register, the coalescer, the
+queue control, the descriptor decode and, at the west end, the APB logic.
+
+=====================  ====================================================
+region                 content
+=====================  ====================================================
+south strip            operand registers and port buffers, full width
+tile row               ``u_tile0`` (west) to ``u_tile7`` (east)
+bus channel            collection and broadcast buses, under the macros
+north band             queue macros in two banks either side of the centre,
+                       descriptor macros and decode at the centre
+=====================  ====================================================
+
+Lane ``l``'s operand pins lie on the south edge directly under tile ``l/4``,
+so a lane's data climb straight into their tile. The descriptor-write and
+other operand pins are on the south edge near the centre, the request port on
+the north edge, ``clk`` and ``rst_n`` at the north centre and the APB and
+scan pins on the west short edge.
+
+The queue macros stand unrotated in two banks either side of the centre, with
+their pins facing the centre logic (the western bank mirrored), and a gap with
+cell rows between the two macros of a bank for the outer macro's pin buffers.
+The descriptor macros and the decode sit at the centre, so the broadcast
+reaches both end tiles over the same distance.
+
+One core clock tree, rooted at the north centre, serves the top's registers
+and all tiles. The tiles are timed at the top from their own Liberty and
+balanced to the top's registers. The macro clock pins hang on the register
+tree.
+
+Power grid
+~~~~~~~~~~
+
+The tile has rails on M1 and M2 and straps up to M6, its top supply layer.
+The top has rails in its own cell areas, M7 straps that reach the tiles' M6
+straps, and M8 and M9 over the whole die. The static IR limit of 3% per rail
+is shared as 0.5% in the tile and 2.5% in the top, because the drops of the
+levels add. The top's drop is judged from bump feed points on M9 at a 50 um
+pitch.
+
+Sizes and margins
+-----------------
+
+Tile and die
+~~~~~~~~~~~~
+
+The plan sized the tile from 26,000 cells at 0.085 um2 at 60%, about
+3,700 um2 (71 x 52 um). Trial synthesis replaces this figure with the
+measured cell area plus growth for scan, clock tree and repair.
+
+Bus channel
+~~~~~~~~~~~
+
+Just west of the centre the channel carries the results of tiles 0 to 3 (16
+lanes of 51 bits, 816 nets) and the descriptor broadcast (128 bits) with the
+instruction fields and control, about 1,100 nets. In an 18 um channel the
+horizontal layers give 500 tracks on M2 (36 nm pitch), 375 on M4 (48 nm) and
+281 on M6 (64 nm), and M6 over the 46.8 um macros adds 731. At the router's
+75% this is about 1,410 tracks against 1,100 nets.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The south and north neighbours abut, so the port budgets are 400 ps in and
+out, which leaves 570 ps of the 1,000 ps period, after the 30 ps setup
+uncertainty, for the logic between a port and its register. APB ports have
+4 ns against ``apb_clk``.
+
+The descriptor path is the longest fixed path of the top: macro
+clock-to-output 218 ps, plus 10% derate for its typical-only view, about
+100 ps of decode and about 300 um of broadcast to the end tiles. The tile's
+descriptor inputs are budgeted at 600 ps, its lane and instruction inputs at
+200 ps (the operand registers are directly south of it), its ``hold``,
+``in_valid`` and ``rst_n`` at 250 ps, and its outputs at 500 ps for the up to
+300 um to the collection register.
