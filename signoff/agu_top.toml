@@ -26,7 +26,7 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "agu_tile"
 lef = "build/agu_tile/views/agu_tile.lef"
 gds = "build/agu_tile/6_final.gds"
-lib = { slow = "build/agu_tile/views/agu_tile_ss.lib", fast = "build/agu_tile/views/agu_tile_ff.lib", typical = "build/agu_tile/views/agu_tile_tt.lib" }
+lib = { slow = "build/agu_tile/views/agu_tile_SS.lib", fast = "build/agu_tile/views/agu_tile_FF.lib", typical = "build/agu_tile/views/agu_tile_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

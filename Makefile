@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE test bench early check-floorplan synth-tile place-tile views-tile flow-tile \
+	report-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
+
+include flow/common/flow.mk
+
+TILE := $(BUILD)/agu_tile
+TOP := $(BUILD)/agu_top
+SIGNOFF_OUT := $(BUILD)/signoff
+
+# tile synthesis
+TILE_RTL = $(shell tclsh flow/common/rtl_files.tcl agu_tile rtl)
+TILE_SDC := constraints/agu_tile_func.sdc constraints/agu_tile_shift.sdc constraints/agu_tile_ports.sdc
+TILE_ORFS := $(abspath $(TILE)/orfs)
+TILE_ORFS_RESULTS := $(TILE_ORFS)/results/asap7/agu_tile/base
+
+$(TILE)/synth.sha: FORCE
+	$(call content_stamp,$@,$(TILE_RTL) $(TILE_SDC) flow/agu_tile/config.mk flow/common/flow.mk flow/common/rtl_files.tcl)
+
+$(TILE)/synth.v: $(TILE)/synth.sha
+	@mkdir -p $(TILE)/logs
+	@echo "stage agu_tile/synth"
+	@rm -rf $(TILE_ORFS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/agu_tile/config.mk) \
+	  WORK_HOME=$(TILE_ORFS) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" synth \
+	  > $(TILE)/logs/synth.log 2>&1 || { tail -n 30 $(TILE)/logs/synth.log; exit 1; }; \
+	echo "runtime agu_tile/synth $$(( $$(date +%s) - start )) s" | tee $(TILE)/logs/synth.time
+	@mkdir -p $(TILE)/reports && cp $(TILE_ORFS)/reports/asap7/agu_tile/base/synth_stat.txt $(TILE)/reports/synth_stat.txt
+	@cp $(TILE_ORFS_RESULTS)/1_2_yosys.v $@
+
+# tile stages: $(1) reads the database $(2); $(3) lists its other inputs
+define tile_stage
+$(TILE)/$(1).sha: $(TILE)/$(2) FORCE
+	$$(call content_stamp,$$@,$(TILE)/$(2) flow/agu_tile/$(1).tcl flow/common/flow.tcl $(3))
+
+$(TILE)/$(1).odb: $(TILE)/$(1).sha
+	$$(call openroad_stage,agu_tile,$(1))
+endef
+
+$(eval $(call tile_stage,floorplan,synth.v,))
+$(eval $(call tile_stage,pins,floorplan.odb,))
+$(eval $(call tile_stage,grid,pins.odb,))
+$(eval $(call tile_stage,scan,grid.odb,))
+$(eval $(call tile_stage,gplace,scan.odb,$(TILE_SDC)))
+$(eval $(call tile_stage,stitch,gplace.odb,$(TILE_SDC)))
+$(eval $(call tile_stage,place,stitch.odb,$(TILE_SDC)))
+
+# timing, area and flavour figures of a placed database
+$(TILE)/reports/%.sha: $(TILE)/%.odb FORCE
+	$(call content_stamp,$@,$(TILE)/$*.odb flow/agu_tile/report.tcl flow/common/flow.tcl $(TILE_SDC))
+
+$(TILE)/reports/%.rpt: $(TILE)/reports/%.sha
+	$(call openroad_stage,agu_tile,report,REPORT_STAGE=$*)
+	@mv $(TILE)/logs/report.log $(TILE)/logs/report_$*.log
+
+# views for the top, one openroad session a corner
+TILE_VIEWS := $(TILE)/views/agu_tile.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TILE)/views/agu_tile_$(corner).lib)
+
+$(TILE)/views/views.sha: $(TILE)/place.odb FORCE
+	$(call content_stamp,$@,$(TILE)/place.odb flow/agu_tile/abstract.tcl flow/agu_tile/model.tcl flow/common/flow.tcl $(TILE_SDC))
+
+$(TILE)/views/agu_tile.lef: $(TILE)/views/views.sha
+	$(call openroad_stage,agu_tile,abstract)
+
+$(TILE)/views/agu_tile_%.lib: $(TILE)/views/views.sha
+	$(call openroad_stage,agu_tile,model,VIEW_CORNER=$*)
+	@mv $(TILE)/logs/model.log $(TILE)/logs/model_$*.log
+
+synth-tile: $(TILE)/synth.v
+flow-tile: $(TILE)/stitch.odb $(TILE)/reports/stitch.rpt
+place-tile: $(TILE)/place.odb $(TILE)/reports/place.rpt
+report-tile: $(TILE)/reports/place.rpt
+views-tile: $(TILE_VIEWS)
+
+clean-tile:
+	rm -rf $(TILE)
+
+# top level, whose rules are in flow/agu_top/top.mk
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/place.odb
+-include flow/agu_top/top.mk
+
+# floorplan and scan targets of the placed tile
+CHECK_DB ?= $(TILE)/stitch.odb
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(TILE)/logs
+	LEVEL=agu_tile STAGE=check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) CHECK_DB=$(CHECK_DB) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+TOP_CHECK_DB ?= $(TOP)/place.odb
+check-floorplan-top: $(TOP_CHECK_DB)
+	LEVEL=agu_top STAGE=check BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) CHECK_DB=$(TOP_CHECK_DB) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+# sign-off runs, each in its own folder
+bench-tile:
+	$(SIGNOFF) run signoff/agu_tile.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/agu_tile.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/agu_top.bench
+
+bench: bench-tile bench-top
+
+early-tile: $(CHECK_DB)
+	$(SIGNOFF) run signoff/agu_tile.toml -j $(NUM_CORES) --early $(CHECK_DB) --out $(SIGNOFF_OUT)/agu_tile.early
+
+early-top: $(TOP)/synth.v $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/agu_top.early
+
+early: early-tile early-top
+
+# what CI runs; every step runs, and the last line counts them
+TEST_STEPS := bench-tile bench-top flow-tile early-tile synth-top early-top check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
