@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are the worst at SS with
+the functional constraints, ideal clocks and placement parasitics unless the
+row says otherwise. Area is standard-cell area of the level's own logic.
+
+=====  ==========  ===============  ========  ========  =========  ========  =====  ===========
+run    level       stage reached    WNS ps    TNS ps    hold ps    overflow  DRC    area um2
+=====  ==========  ===============  ========  ========  =========  ========  =====  ===========
+R01    agu_tile    synthesis        n/a       n/a       n/a        n/a       n/a    1,898
+R01    agu_top     synthesis        n/a       n/a       n/a        n/a       n/a    3,936
+R02    agu_tile    placement        0 (+50)   0         -2.5 (FF)  n/a       n/a    2,053
+R03    agu_top     placement        0 (+45)   0         1.8        n/a       n/a    4,322
+R03    agu_top     global route     -87.7     -113.3    2.4        0         n/a    4,322
+=====  ==========  ===============  ========  ========  =========  ========  =====  ===========
+
+Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
+GHz, R03 top placed at 1.0 GHz.
