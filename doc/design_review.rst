@@ -26,7 +26,7 @@ the test or run that covers it. Test names are runs of the top testbench
      - One-entry write register, ``dw_ready`` = empty, ``op_ready`` low while
        it is full, macro written at the first edge with no read result
        waiting.
-     - ``descwrite``: write at boot, in a stream (one operand cycle lost a
+     - ``descriptor``: write at boot, in a stream (one operand cycle lost a
        write), behind a hold, back to back
    * - DR-2
      - With each stage gated by valid and not hold, a stream 1, 0, 1 leaves
@@ -53,14 +53,16 @@ the test or run that covers it. Test names are runs of the top testbench
        cycles, so the request is low before the core leaves reset.
      - ``core_reset``, ``apb_reset``, ``both_resets``: each reset in mid-access
        at every handshake cycle, in mid-traffic, an access in the first cycle
-       after, both together from a random state, at the minimum lengths
+       after, both together from a random state, at the minimum lengths; an
+       APB reset in the cycle in which an access waits for the previous
+       acknowledge to fall, with the reset master driving another write
    * - DR-4
      - 60 x 45 um at 60% holds 1,620 um2 of cells, 0.062 um2 a cell for
        26,000 cells, against about 0.085 um2 for a real ASAP7 mix: 82% before
        scan and repair growth.
      - high
      - Tile sized from the trial synthesis area plus growth.
-     - trial synthesis and the tile's placed utilization, in the runs table
+     - run records R01 (trial synthesis) and R02 (tile placed, 53.7%)
    * - DR-5
      - Just west of the centre about 1,100 nets cross a 10 um channel that
        offers about 1,040 usable tracks with M6 over the macros, and the outer
@@ -68,8 +70,8 @@ the test or run that covers it. Test names are runs of the top testbench
      - high
      - Channel height from a track count at each cut (about 18 um); a gap with
        cell rows between the two macros of a bank.
-     - global route of the top with no overflow at the centre cut, in the
-       runs table
+     - run record R03: global route with no overflow, every layer at the
+       centre cut below three quarters of its tracks
    * - DR-6
      - Chains stitched by location end on the flop nearest ``scan_out``. The
        APB synchronizers sit at the west end beside the scan pins, so a chain
@@ -77,16 +79,16 @@ the test or run that covers it. Test names are runs of the top testbench
      - medium
      - The stitch script keeps each synchronizer as an ordered segment that
        never ends a chain.
-     - the chain check in the floorplan and scan check, seen to fail on a
-       chain that ends on a first stage
+     - the chain check of the floorplan and scan check on the top's placed
+       database, seen to fail on a chain that ends on a first stage
    * - DR-7
      - With 3 lanes a tile and a second pass for lanes 24 to 31, aligned
        unit-stride waves take two cycles each, 16 lanes a cycle against 24.
      - medium
      - 3 lanes would need a packing sequencer; trial synthesis selected 4
        lanes a tile, which needs none.
-     - trial synthesis count and the choice of ``LANES``, in the runs table;
-       ``workload`` measures 32 lanes a cycle
+     - run record R01 (13,629 cells a tile, ``LANES`` = 4); ``workload``
+       measures 32 lanes a cycle
    * - DR-8
      - An IR split of 1% in the tile and 2% in the top leaves the dense centre
        of the top at risk (2.7% measured for a mesh of this kind with one feed
@@ -94,7 +96,8 @@ the test or run that covers it. Test names are runs of the top testbench
      - medium
      - 0.5% in the tile and 2.5% in the top, judged from bump feed points on
        M9 at a 50 um pitch.
-     - the IR check at both levels with those sources
+     - not run yet: the IR check at both levels with those sources comes
+       with the first routed layouts
    * - DR-9
      - ``dw_ready`` and ``op_ready`` stay high during the core reset (the
        write register is empty), so a descriptor write offered then is taken
@@ -124,4 +127,5 @@ the test or run that covers it. Test names are runs of the top testbench
        accesses ``rq_line`` and ``rq_line`` + 1 for it; no second request is
        sent. The byte split is in the interface manual.
      - ``extremes`` and ``coalesce`` (straddles at every element size); the
-       reference model
+       reference model's own cases (a raw load at byte 126 with 4-byte
+       elements)

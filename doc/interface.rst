@@ -233,17 +233,17 @@ APB registers
 
 All registers are in the core domain, 32 bits wide, at word addresses.
 
-=========  ===============  ======  =============  ===============================================
-address    name             access  reset          content
-=========  ===============  ======  =============  ===============================================
-``0x000``  ``ID``           RO      ``0x41475501`` block identifier
-``0x004``  ``CTRL``         RW      ``0x00000001`` bit 0: count enable; other bits read 0
-``0x008``  ``LOAD_OOR``     RO/WC   0              zero lanes of loads, counted
-``0x00C``  ``STORE_OOR``    RO/WC   0              dropped lanes of stores, counted
-=========  ===============  ======  =============  ===============================================
+=========  =============  ======  ==============  =============================================
+address    name           access  reset           content
+=========  =============  ======  ==============  =============================================
+``0x000``  ``ID``         RO      ``0x41475501``  block identifier
+``0x004``  ``CTRL``       RW      ``0x00000001``  bit 0 is the count enable, other bits read 0
+``0x008``  ``LOAD_OOR``   RO/WC   0               zero lanes of loads, counted
+``0x00C``  ``STORE_OOR``  RO/WC   0               dropped lanes of stores, counted
+=========  =============  ======  ==============  =============================================
 
-A write of any value to a counter clears it; a lane counted in the same cycle
-is lost. Counters saturate at ``0xFFFFFFFF`` and count only while
+A write of any value to a counter clears it, and a lane counted in the same
+cycle is lost. Counters saturate at ``0xFFFFFFFF`` and count only while
 ``CTRL[0]`` is 1. A lane is counted when its instruction enters the
 coalescer's skid buffer, which is about six cycles after it is accepted, so a
 counter read while instructions are in flight returns any value between the

@@ -300,22 +300,47 @@ pitch.
 Sizes and margins
 -----------------
 
-Tile and die
-~~~~~~~~~~~~
+Tile
+~~~~
 
 The plan sized the tile from 26,000 cells at 0.085 um2 at 60%, about
-3,700 um2 (71 x 52 um). Trial synthesis replaces this figure with the
-measured cell area plus growth for scan, clock tree and repair.
+3,700 um2. Trial synthesis gave 13,629 cells and 1,898 um2 for four lanes
+(0.139 um2 a cell). Three lanes would give about 10,500 cells, further from
+the planned count, and would need a packing sequencer to keep 8 x ``LANES``
+lanes a cycle, so ``LANES`` is 4. With 20% growth for scan, clock tree and
+repair at 60%, the core needs 3,797 um2, and the floorplan makes the tile
+73.0 x 56.2 um.
+
+Top
+~~~
+
+The top's own logic synthesized to 24,475 cells (3,936 um2) against the
+planned 17,000, mostly the band's wave registers: the collection register
+(1,632 bits), the two skid entries (1,705 bits each) and the queue's write
+buffer, prefetch and output register (4 x 343 bits). The core is sized for
+52% utilization counting the top's cells with 45% growth (port buffers and
+repair 9%, taps 7%, scan flops 17%, hold buffers at the macro inputs 7%, clock
+tree 3%), the six macros (6,947 um2) and the eight tiles (32,801 um2), which
+needs 87,412 um2. With the height set by the south strip (4.05 um), the tile
+row (56.16 um), the bus channel and the queue macros (46.8 um), the die is
+691.2 x 127.2 um, 5.4:1.
+
+The tile row is centred with 6.05 um channels between tiles. Spreading the
+extra width over the channels would make them 11.9 um, above the 10 um limit,
+so it is left at the ends of the row.
 
 Bus channel
 ~~~~~~~~~~~
 
-Just west of the centre the channel carries the results of tiles 0 to 3 (16
-lanes of 51 bits, 816 nets) and the descriptor broadcast (128 bits) with the
-instruction fields and control, about 1,100 nets. In an 18 um channel the
-horizontal layers give 500 tracks on M2 (36 nm pitch), 375 on M4 (48 nm) and
-281 on M6 (64 nm), and M6 over the 46.8 um macros adds 731. At the router's
-75% this is about 1,410 tracks against 1,100 nets.
+Just west of the centre the channel is crossed by 820 collection nets (four
+tiles' valid and 16 lanes of 51 bits), 179 broadcast nets (the decoded
+descriptor and instruction fields, the hold copies, reset and scan enable)
+and 183 nets of the outer queue macro, 1,182 nets in all, which need 1,576
+tracks at the router's 75%. Over the inner queue macro only M6 crosses, 731
+tracks less 6% for the power straps, so 687. Below the macros M2 counts at
+half for pin access and rails (11.1 tracks per um), M4 gives 20.8 and M6 14.7
+after the straps, 46.6 tracks per um in all. The channel therefore needs
+(1,576 - 687) / 46.6 = 19.1 um, 19.44 um on the placement grid.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -328,7 +353,34 @@ uncertainty, for the logic between a port and its register. APB ports have
 The descriptor path is the longest fixed path of the top: macro
 clock-to-output 218 ps, plus 10% derate for its typical-only view, about
 100 ps of decode and about 300 um of broadcast to the end tiles. The tile's
-descriptor inputs are budgeted at 600 ps, its lane and instruction inputs at
-200 ps (the operand registers are directly south of it), its ``hold``,
-``in_valid`` and ``rst_n`` at 250 ps, and its outputs at 500 ps for the up to
-300 um to the collection register.
+budgets follow from this and from the floorplan:
+
+=================================================  ========  ==========================================
+tile ports                                         budget    source
+=================================================  ========  ==========================================
+lane and instruction fields                        200 ps    operand registers directly south
+decoded descriptor                                 600 ps    macro, decode and broadcast from the centre
+``hold``, ``in_valid``, ``rst_n``                  250 ps    flops beside the tile
+results                                            500 ps    up to 300 um to the collection register
+=================================================  ========  ==========================================
+
+Departures from the plan
+------------------------
+
+=====================================================  =================================================================
+departure                                              reason
+=====================================================  =================================================================
+APB crossing by a four-phase handshake, with only      A level handshake acts on a rising request alone, so neither
+``rst_n`` synchronized into the other domain           reset can replay or invent an access, and the APB reset needs
+                                                       no copy in the core domain.
+Block latency 11 cycles, not about 10                  The queue's write buffer is a stage of its own after the
+                                                       coalescer, which keeps the one-cycle run select apart from the
+                                                       macro write. The limit is 22.
+A third reset flop after each synchronizer, with the   Ready and valid outputs must be low in the first reset cycle,
+port enable taken from the synchronizer output         which a flop cleared by the same reset cannot give.
+Instruction fields enter the tile on its south edge    They come from the operand registers in the south strip, as the
+                                                       lane fields do.
+Swizzled product as (index with its low bits           Equal to (index / is) x stride x is, and saves a shifter and an
+cleared) x stride                                      adder in the tile's last stage.
+Tile 73.0 x 56.2 um, die 691.2 x 127.2 um              Derived from the measured synthesis areas, as the plan asks.
+=====================================================  =================================================================
