@@ -282,10 +282,39 @@ proc driver_of {net} {
     }
     return NULL
 }
+
+proc input_net {inst} {
+    [lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet
+}
+
+# the port that clocks a flop, through clock gates, buffers and inverters
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        if {[string match *BTerm* $driver]} { return [$driver getName] }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$source findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [input_net $source]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+set scan_flops [lmap inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]
+set chains [llength [ports scan_out*]]
+set chain_clocks [lrepeat $chains clk]
+if {$level eq "agu_top"} { lset chain_clocks 4 apb_clk }
 set on_chain {}
 set chain_lengths {}
-set chain_faults {}
-set chains [llength [ports scan_out*]]
+set position {}
+set strays {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set order {}
@@ -300,37 +329,55 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDF* $master]} {
+            dict set position $inst [list $chain [llength $order]]
             lappend order $inst
+            if {[clock_of $inst] ne [lindex $chain_clocks $chain]} { lappend strays [$inst getName] }
             set net [[$inst findITerm SI] getNet]
         } elseif {$master eq "agu_tile"} {
             lappend order $inst
             regexp {\[(\d+)\]} [[$driver getMTerm] getName] -> tile_chain
             set net [[$inst findITerm "scan_in\[$tile_chain\]"] getNet]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-            set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+            set net [input_net $inst]
         } else {
             break
         }
         if {[llength $order] > 100000} break
     }
     set flops [llength [lmap inst $order { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]]
-    lappend chain_lengths $flops
+    dict lappend chain_lengths [lindex $chain_clocks $chain] $flops
     lappend on_chain {*}$order
     set tiles_on [expr {[llength $order] - $flops}]
     check [expr {$reached eq "scan_in\[$chain\]" && $flops + $tiles_on > 0}] \
         "chain $chain runs from scan_in\[$chain\] to scan_out\[$chain\] through $flops flops and $tiles_on tiles"
+}
+set domains [join [lmap clock [lsort -unique $chain_clocks] { format "%s on %s" $clock [lsearch -all $chain_clocks $clock] }] ", "]
+check [expr {![llength $strays]}] "each chain holds only flops of its clock, $domains ([llength $strays] not: [lrange $strays 0 2])"
 
-    # the chain read backwards: a second stage is always preceded by its first, and the last flop is no first stage
-    set last [lindex $order 0]
-    if {$last ne "" && [regexp {\.stage1(\W|$)} [$last getName]]} { lappend chain_faults "chain $chain ends on [$last getName]" }
-    foreach later [lrange $order 0 end-1] earlier [lrange $order 1 end] {
-        if {[regexp {^(.*\.)stage2(\W.*)?$} [$later getName] -> prefix suffix] && [$earlier getName] ne "${prefix}stage1$suffix"} {
-            lappend chain_faults "[$later getName] not behind its first stage"
-        }
+# synchronizers: an agu_sync instance holds PREFIX.stage1 and one more flop
+# under PREFIX. Read from scan_out, its second stage comes just before its
+# first, and a first stage is never a chain's last flop.
+set first_stages {}
+foreach inst $scan_flops {
+    if {[regexp {^(.*_sync)\.stage1(\W.*)?$} [$inst getName] -> prefix]} { dict set first_stages $prefix $inst }
+}
+set sync_faults {}
+dict for {prefix first} $first_stages {
+    set seconds [lmap inst $scan_flops { if {[string first "$prefix." [$inst getName]] == 0 && $inst ne $first} { set inst } else continue }]
+    if {[llength $seconds] != 1 || ![dict exists $position $first] || ![dict exists $position [lindex $seconds 0]]} {
+        lappend sync_faults "$prefix not two flops on a chain"
+        continue
+    }
+    lassign [dict get $position $first] chain index
+    if {$index == 0} { lappend sync_faults "chain $chain ends on [$first getName]" }
+    if {[dict get $position [lindex $seconds 0]] ne [list $chain [expr {$index - 1}]]} {
+        lappend sync_faults "[[lindex $seconds 0] getName] not right after its first stage"
     }
 }
-check [expr {![llength $chain_faults]}] "synchronizers in order on their chains, none at a chain's end ([lrange $chain_faults 0 2])"
-set scan_flops [lmap inst [$block getInsts] { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]
+set synchronizers [dict size $first_stages]
+check [expr {($synchronizers > 0 || $level ne "agu_top") && ![llength $sync_faults]}] \
+    "$synchronizers synchronizers as ordered segments of their chains, none at a chain's end ([lrange $sync_faults 0 2])"
+
 set plain_flops [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]
 set chained [lmap inst $on_chain { if {[string match SDF* [[$inst getMaster] getName]]} { set inst } else continue }]
 set missing [expr {[llength $scan_flops] - [llength [lsort -unique $chained]]}]
@@ -346,7 +393,7 @@ proc source_of {net} {
         if {[string match *BTerm* $driver]} { return [$driver getName] }
         set inst [$driver getInst]
         if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return [$inst getName] }
-        set net [[lindex [lmap iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+        set net [input_net $inst]
     }
     return ""
 }
@@ -355,10 +402,13 @@ foreach inst $scan_flops {
     if {[source_of [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend stray [$inst getName] }
 }
 check [expr {![llength $stray]}] "every scan flop's SE on scan_en ([llength $stray] not)"
-if {[llength $chain_lengths]} {
-    set longest [tcl::mathfunc::max {*}$chain_lengths]
-    set shortest [tcl::mathfunc::min {*}$chain_lengths]
-    check [expr {$longest <= 1.1 * $shortest + 2}] "chains balanced, $shortest to $longest flops"
+
+# chains of one clock balanced
+dict for {clock lengths} $chain_lengths {
+    if {[llength $lengths] < 2} continue
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    check [expr {$longest <= 1.1 * $shortest + 2}] "$clock chains balanced, $shortest to $longest flops"
 }
 
 puts "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 source flow/common/flow.tcl
 
-read_stage pdn
+read_stage stitch
 read_libraries slow
 read_liberty [file join $platform_dir lib NLDM fakeram7_128x64.lib]
 read_liberty [file join $platform_dir lib NLDM fakeram7_64x256.lib]
@@ -8,6 +8,9 @@ read_liberty $::env(TILE_LIB)
 read_flow_constraints
 set_wire_parasitics
 forbid_cells
+
+# the scan flops may be sized as the plain flops they replaced were
+unset_dont_use [get_lib_cells */SDFH*]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,16 +24,16 @@ proc cells_of {master_name} {
     get_cells -hierarchical * -filter "ref_name == $master_name"
 }
 
-# one tie cell for each constant input, among them the unused data bits of the
-# outer queue macros
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-    repair_tie_fanout [get_lib_pins */$tie]
+proc slacks {} {
+    format "setup wns %s ps, tns %s ps, hold worst %s ps" [sta::format_time [sta::worst_slack_cmd max] 1] \
+        [sta::format_time [sta::total_negative_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]
 }
 
-# global placement around the fixed tiles and SRAMs
-# The top's cells fill a small part of the free area, so the density only
-# sets how tightly they gather at the pins they serve.
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+# the core chains' last flops face the neighbour's budget at the west pins
+proc scan_out_slack {} {
+    set path [find_timing_paths -path_delay max -to [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]]
+    format %.1f [get_property $path slack]
+}
 
 # port buffers and electrical repair
 estimate_parasitics -placement
@@ -41,14 +44,28 @@ detailed_placement
 # setup at the slow corner; hold is repaired once the clock tree is built
 # Placement parasitics read about 100 ps better than global routing on the
 # paths from the coalescer into the queue, so setup is repaired with that margin.
+# scan_en is held at 0 meanwhile, as in the functional mode. Its 9,000 scan
+# enable loads, and the tiles' scan_en setup of over 600 ps, would otherwise
+# fail at 1 GHz and take every pass, while shift runs at 10 ns.
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 100 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 write_stage
+
+# delay of the scan enable tree on its worst paths, which shift must cover in 10 ns
+set tree_delay 0.0
+estimate_parasitics -placement
+foreach path [find_timing_paths -path_delay max -from [get_ports scan_en] -to [get_pins -hierarchical */SE]] {
+    set points [get_property $path points]
+    set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set tree_delay [expr {max($tree_delay, $delay)}]
+}
 
 # figures of the placed top, in the functional mode as sign-off times it
 set_case_analysis 0 [get_ports scan_en]
@@ -74,8 +91,8 @@ set report [open [file join $reports_dir place.txt] w]
 puts $report [format "top cells %d (%.1f um2), taps %d" $cells $cell_area $taps]
 puts $report [format "utilization %.1f%% (cells, SRAM macros and tiles over the core)" \
     [expr {100 * ($cell_area + $block_area) / ([um [$core dx]] * [um [$core dy]])}]]
-puts $report [format "setup wns %s ps, tns %s ps, hold worst %s ps" [sta::format_time [sta::worst_slack_cmd max] 1] \
-    [sta::format_time [sta::total_negative_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+puts $report "[slacks], scan_out\[0:3\] worst [scan_out_slack] ps"
+puts $report [format "scan enable tree %.1f ps from scan_en to SE" $tree_delay]
 close $report
 
 # worst paths, then the descriptor, collection and table address paths
@@ -185,7 +202,22 @@ foreach layer_name {M2 M4 M6} {
 }
 
 estimate_parasitics -global_routing
-puts $report [format "after global route: setup wns %s ps, tns %s ps, hold worst %s ps" \
-    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
-    [sta::format_time [sta::worst_slack_cmd min] 1]]
+puts $report "after global route: [slacks], scan_out\[0:3\] worst [scan_out_slack] ps"
+
+# shift mode, in a mode of its own, after global routing and at placement
+# The shift constraints replace the functional ones here, so this comes last.
+set libraries [lmap library [get_libs *] { get_name $library }]
+set_mode shift
+tee -quiet -variable messages {read_sdc constraints/agu_top_shift.sdc}
+if {[regexp -line {^.*(WARNING|ERROR).*$} $messages line]} {
+    puts $messages
+    error "constraints/agu_top_shift.sdc: $line"
+}
+define_scene shift -mode shift -liberty $libraries
+estimate_parasitics -global_routing
+puts $report "shift mode after global route: [slacks]"
+estimate_parasitics -placement
+puts $report "shift mode at placement: [slacks]"
 close $report
+report_checks -path_delay max -group_path_count 3 -digits 1 > [file join $reports_dir place_shift_paths.txt]
+report_checks -path_delay min -group_path_count 3 -digits 1 >> [file join $reports_dir place_shift_paths.txt]

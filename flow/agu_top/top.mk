@@ -38,7 +38,10 @@ $(eval $(call top_stage,floorplan,synth.v,$(TOP_TILE_LEF)))
 $(eval $(call top_stage,macros,floorplan.odb,))
 $(eval $(call top_stage,pins,macros.odb,))
 $(eval $(call top_stage,pdn,pins.odb,))
-$(eval $(call top_stage,place,pdn.odb,$(TOP_SDC) $(TOP_TILE_LIB)))
+$(eval $(call top_stage,scan,pdn.odb,))
+$(eval $(call top_stage,gplace,scan.odb,$(TOP_SDC) $(TOP_TILE_LIB)))
+$(eval $(call top_stage,stitch,gplace.odb,))
+$(eval $(call top_stage,place,stitch.odb,$(TOP_SDC) constraints/agu_top_shift.sdc $(TOP_TILE_LIB)))
 
 # layout picture of the placed top
 place-top: $(TOP)/place.png
