@@ -283,12 +283,21 @@ APB side is in reset.
 ``rst_n`` is also synchronized into the ``apb_clk`` domain. While the APB side
 sees the core in reset, a pending access ends with ``apb_slverr`` = 1 and
 read data 0, and a new access completes that way in its first access cycle.
-An access whose setup cycle is sampled while ``rst_n`` is low ends with
-``apb_slverr``; one whose setup cycle is four or more ``apb_clk`` edges after
-``rst_n`` rose is performed. With the minimum reset length the APB side has
+An access whose start is sampled while ``rst_n`` is low ends with
+``apb_slverr``; one whose start is four or more ``apb_clk`` edges after
+``rst_n`` rose is performed. The start is the setup cycle, or, for an access
+offered during an APB reset, the first cycle after the APB side's reset is
+released. With the minimum reset length the APB side has
 dropped its request before the core reset is released, so an access that
 ended with ``apb_slverr`` is never performed later, and whatever it did
 before the reset is cleared by the reset.
+
+An access that is offered while the APB side is in reset is not taken until
+the reset has ended. The APB side starts an access on ``apb_sel`` alone, so an
+access whose setup cycle fell in the reset is taken up from its access phase
+and completes normally, with ``apb_ready`` no earlier than the edge after the
+APB side's reset is released. ``apb_enable`` is not needed for this and is
+not read.
 
 An APB reset alone leaves the core domain untouched. An access cut short by
 it is performed at most once, with the address and data that were offered,

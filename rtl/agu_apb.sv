@@ -6,7 +6,6 @@ module agu_apb (
   input  logic        core_in_reset,
   input  logic [11:0] apb_addr,
   input  logic        apb_sel,
-  input  logic        apb_enable,
   input  logic        apb_write,
   input  logic [31:0] apb_wdata,
   output logic [31:0] apb_rdata,
@@ -23,7 +22,7 @@ module agu_apb (
 
   logic acknowledge_sync;
   logic pending;
-  logic setup;
+  logic start;
   logic refuse;
   logic grant;
   logic raise;
@@ -36,20 +35,21 @@ module agu_apb (
     .q     (acknowledge_sync)
   );
 
-  // access state
-  assign setup = apb_sel & ~apb_enable & ~pending;
+  // an access starts on select alone, so one whose setup cycle fell in the apb
+  // reset is taken up from its access phase instead of waiting forever
+  assign start = apb_sel & ~pending & ~apb_ready;
 
   // an access that meets the core in reset ends at once and is never performed later
-  assign refuse = core_in_reset & (setup | pending);
+  assign refuse = core_in_reset & (start | pending);
   assign grant = request & acknowledge_sync & ~core_in_reset;
-  assign raise = ~core_in_reset & ~request & ~acknowledge_sync & (setup | pending);
+  assign raise = ~core_in_reset & ~request & ~acknowledge_sync & (start | pending);
 
   always_ff @(posedge apb_clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
       request <= 1'b0;
     end else begin
-      pending <= (pending | setup) & ~refuse & ~grant;
+      pending <= (pending | start) & ~refuse & ~grant;
       request <= (request | raise) & ~refuse & ~grant;
     end
   end
@@ -57,7 +57,7 @@ module agu_apb (
   // address and data held for the core
   agu_clock_gate u_hold_gate (
     .clk         (apb_clk),
-    .enable      (setup & rst_n),
+    .enable      (start & rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );

@@ -474,7 +474,6 @@ module agu_top import agu_pkg::*; (
     .core_in_reset (core_in_reset_apb),
     .apb_addr      (apb_addr),
     .apb_sel       (apb_sel),
-    .apb_enable    (apb_enable),
     .apb_write     (apb_write),
     .apb_wdata     (apb_wdata),
     .apb_rdata     (apb_rdata),

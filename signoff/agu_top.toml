@@ -33,3 +33,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_enable"]
+reason = "an access starts on apb_sel alone and is answered in its access phase, so an access whose setup cycle fell in the APB reset is still taken up"

@@ -208,6 +208,7 @@ module agu_top_tb;
   int core_low_run;
   bit apb_acted;
   bit access_open;
+  bit access_in_reset;
   int access_edges;
   bit access_setup_core_low;
   bit access_quiet;
@@ -538,9 +539,22 @@ module agu_top_tb;
       fail($sformatf("access to %03h completed after %0d access cycles, fewer than three", access_addr, access_edges));
   endtask
 
+  task automatic open_access();
+    access_open = 1'b1;
+    access_in_reset = 1'b0;
+    access_edges = 0;
+    access_setup_core_low = !rst_n;
+    access_quiet = core_high_run >= 4;
+    access_core_down = core_low_run >= 4;
+    access_addr = apb_addr;
+    access_write = apb_write;
+  endtask
+
   task automatic sample_apb();
     bit reset_window;
+    bit apb_down;
     reset_window = !apb_samples[3] || !apb_samples[4];
+    apb_down = !apb_samples[2] || !apb_samples[3];
     s_apb_ready = apb_ready;
     s_apb_rdata = apb_rdata;
     s_apb_slverr = apb_slverr;
@@ -560,14 +574,12 @@ module agu_top_tb;
     if (apb_ready && !(apb_sel && apb_enable))
       fail("apb_ready high outside an access phase");
 
-    if (apb_sel && !apb_enable) begin
-      access_open = 1'b1;
-      access_edges = 0;
-      access_setup_core_low = !rst_n;
-      access_quiet = core_high_run >= 4;
-      access_core_down = core_low_run >= 4;
-      access_addr = apb_addr;
-      access_write = apb_write;
+    // an access held through an apb reset is taken up afresh at the first edge after the release
+    if (apb_sel && !apb_enable)
+      open_access();
+    else if (apb_sel && apb_enable && access_open && access_in_reset) begin
+      if (!apb_down)
+        open_access();
     end else if (apb_sel && apb_enable && access_open) begin
       access_edges++;
       if (!rst_n)
@@ -580,8 +592,10 @@ module agu_top_tb;
       end else if (access_edges > 200)
         fail("apb access not completed within 200 cycles");
     end
-    if (s_apb_abort)
+    if (!apb_sel)
       access_open = 1'b0;
+    if (access_open && apb_down)
+      access_in_reset = 1'b1;
   endtask
 
   always @(posedge apb_clk) begin
@@ -637,6 +651,24 @@ module agu_top_tb;
     apb_rst_n = 1'b1;
   endtask
 
+  // reset pins changed in mid-cycle of apb_clk, low for whole cycles
+  task automatic pin_pulse(bit core, int cycles);
+    #(APB_PERIOD_NS / 2.0);
+    settle_async();
+    if (core)
+      rst_n = 1'b0;
+    else
+      apb_rst_n = 1'b0;
+    repeat (cycles)
+      @(apb_sampled);
+    #(APB_PERIOD_NS / 2.0);
+    settle_async();
+    if (core)
+      rst_n = 1'b1;
+    else
+      apb_rst_n = 1'b1;
+  endtask
+
   // apb master, called just after an apb_clk edge
 
   task automatic apply_register_write(logic [11:0] addr, logic [31:0] data);
@@ -654,10 +686,14 @@ module agu_top_tb;
     endcase
   endtask
 
-  // the bus carries junk whenever apb_sel is low
-  task automatic apb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata);
+  // the bus carries junk whenever apb_sel is low. A held access keeps its
+  // access phase through an apb reset and is given up, with apb_done low, 20
+  // cycles after both its setup and the apb_rst_n pin were seen high.
+  task automatic apb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata, bit held = 1'b0);
     int unsigned epoch;
+    int waited;
     epoch = reset_epoch;
+    waited = 0;
     apb_busy = 1'b1;
     apb_done = 1'b0;
     apb_error = 1'b0;
@@ -668,7 +704,7 @@ module agu_top_tb;
     apb_addr <= addr;
     apb_wdata <= wdata;
     @(apb_sampled);
-    if (!s_apb_abort) begin
+    if (held || !s_apb_abort) begin
       apb_enable <= 1'b1;
       forever begin
         @(apb_sampled);
@@ -678,7 +714,11 @@ module agu_top_tb;
           apb_data = s_apb_rdata;
           break;
         end
-        if (s_apb_abort)
+        if (held) begin
+          waited = apb_samples[0] ? waited + 1 : 0;
+          if (waited >= 20)
+            break;
+        end else if (s_apb_abort)
           break;
       end
     end
@@ -1802,6 +1842,13 @@ module agu_top_tb;
         wait_cycles(50);
       end
     wait_cycles(200);
+
+    // access offered in the reset and in the first cycles after it
+    drain();
+    for (int setup = -2; setup <= 4; setup++) begin
+      access_at_release(1'b1, 1'b0, 0, setup, 1'b0);
+      access_at_release(1'b1, 1'b0, 0, setup, 1'b1);
+    end
   endtask
 
   // apb reset
@@ -1942,6 +1989,12 @@ module agu_top_tb;
       traffic_burst(GEN_RANDOM, 40);
       check_counters();
     end
+
+    // access offered in the reset and in the first cycles after it
+    for (int setup = -2; setup <= 3; setup++) begin
+      access_at_release(1'b0, 1'b1, 0, setup, 1'b0);
+      access_at_release(1'b0, 1'b1, 0, setup, 1'b1);
+    end
   endtask
 
   // both resets together
@@ -1993,6 +2046,97 @@ module agu_top_tb;
       drain();
       check_counters();
     end
+
+    // pins released up to a cycle apart, access around the later release
+    for (int lag = -1; lag <= 1; lag++)
+      for (int setup = -1; setup <= 2; setup++) begin
+        access_at_release(1'b1, 1'b1, lag, setup, 1'b0);
+        access_at_release(1'b1, 1'b1, lag, setup, 1'b1);
+      end
+  endtask
+
+  // accesses at a reset release
+
+  // The chosen pins are low for four apb_clk cycles, the apb pin apb_lag
+  // cycles longer or, for a negative apb_lag, the core pin. P is the first
+  // apb_clk edge at which every pulsed pin is high again, and the access has
+  // its setup sampled at P + setup_edge. A write inverts CTRL.
+  task automatic access_at_release(bit core, bit apb, int apb_lag, int setup_edge, bit write);
+    string name;
+    int core_cycles;
+    int apb_cycles;
+    int low_cycles;
+    bit old_value;
+    bit error;
+    logic [31:0] wdata;
+    core_cycles = (apb_lag < 0) ? 4 - apb_lag : 4;
+    apb_cycles = (apb_lag > 0) ? 4 + apb_lag : 4;
+    low_cycles = 4;
+    if (core && core_cycles > low_cycles)
+      low_cycles = core_cycles;
+    if (apb && apb_cycles > low_cycles)
+      low_cycles = apb_cycles;
+    old_value = core ? 1'b1 : ctrl_model;
+    wdata = (rand32() & ~32'h1) | 32'(!old_value);
+    if (!apb)
+      name = "core reset";
+    else if (!core)
+      name = "apb reset";
+    else if (apb_lag == 0)
+      name = "both resets released together";
+    else if (apb_lag < 0)
+      name = "both resets, apb_rst_n released a cycle before rst_n";
+    else
+      name = "both resets, apb_rst_n released a cycle after rst_n";
+    if (write)
+      name = {name, ", write of CTRL"};
+    else
+      name = {name, ", read of ID"};
+    if (setup_edge < 0)
+      name = $sformatf("%s with its setup at P-%0d", name, -setup_edge);
+    else
+      name = $sformatf("%s with its setup at P+%0d", name, setup_edge);
+
+    @(apb_sampled);
+    fork
+      if (core)
+        pin_pulse(1'b1, core_cycles);
+      if (apb)
+        pin_pulse(1'b0, apb_cycles);
+      begin
+        repeat (low_cycles + setup_edge)
+          @(apb_sampled);
+        apb_transfer(write, write ? ADDR_CTRL : ADDR_ID, wdata, 1'b1);
+      end
+    join
+    if (!apb_done)
+      fail($sformatf("%s: no apb_ready within 20 apb_clk cycles", name));
+    if (!core && apb_error)
+      fail($sformatf("%s: apb_slverr with the core out of reset", name));
+    if (!write && !apb_error && apb_data != ID_VALUE)
+      fail($sformatf("%s: read data %08h", name, apb_data));
+    if (apb_error)
+      $display("%s: apb_slverr", name);
+    else
+      $display("%s: performed", name);
+
+    // the write takes effect once, and only when performed
+    if (write) begin
+      error = apb_error;
+      wait_core_quiet();
+      apb_transfer(1'b0, ADDR_CTRL, 0);
+      if (!apb_done || apb_error || apb_data != 32'(ctrl_model))
+        fail($sformatf("%s: CTRL reads %08h after the write ended with apb_slverr %0b", name, apb_data, error));
+      if (ctrl_model != old_value)
+        apb_write_expect(ADDR_CTRL, 32'(old_value), 1'b0);
+      repeat (12)
+        @(apb_sampled);
+      apb_transfer(1'b0, ADDR_CTRL, 0);
+      if (!apb_done || apb_error || apb_data != 32'(old_value))
+        fail($sformatf("%s: CTRL reads %08h 12 cycles later, the write was performed late or twice", name,
+                       apb_data));
+    end
+    wait_core_quiet();
   endtask
 
   // run
@@ -2062,6 +2206,7 @@ module agu_top_tb;
     core_low_run = 0;
     apb_acted = 1'b0;
     access_open = 1'b0;
+    access_in_reset = 1'b0;
     access_edges = 0;
     access_setup_core_low = 1'b0;
     access_quiet = 1'b0;

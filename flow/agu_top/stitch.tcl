@@ -71,7 +71,7 @@ while {[llength $loads] > $fanout} {
     set index 0
     foreach cluster [clusters $loads [expr {([llength $loads] + $fanout - 1) / $fanout}]] {
         set name scan_enable_${level}_$index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
         set output [odb::dbNet_create $block $name]
         foreach load $cluster {
             set iterm [lindex $load 2]
