@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE test bench early check-floorplan synth-tile place-tile views-tile flow-tile \
-	report-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
+	report-tile cts-tile route-tile final-tile gds-tile picture-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
 
 include flow/common/flow.mk
 
@@ -47,6 +47,42 @@ $(eval $(call tile_stage,scan,grid.odb,))
 $(eval $(call tile_stage,gplace,scan.odb,$(TILE_SDC)))
 $(eval $(call tile_stage,stitch,gplace.odb,$(TILE_SDC)))
 $(eval $(call tile_stage,place,stitch.odb,$(TILE_SDC)))
+$(eval $(call tile_stage,cts,place.odb,$(TILE_SDC)))
+$(eval $(call tile_stage,route,cts.odb,$(TILE_SDC)))
+
+# the final database, with its DEF and netlist, under the names that sign-off reads
+$(TILE)/final.sha: $(TILE)/route.odb FORCE
+	$(call content_stamp,$@,$(TILE)/route.odb flow/agu_tile/final.tcl flow/common/flow.tcl)
+
+$(TILE)/6_final.odb: $(TILE)/final.sha
+	$(call openroad_stage,agu_tile,final)
+
+$(TILE)/6_final.def $(TILE)/6_final.v: $(TILE)/6_final.odb
+
+# layout stream of the final DEF with the kit's cell layouts as instances. the
+# technology file names its LEFs relative to the DEF's folder, or KLayout
+# drops the vias with only a warning.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE)/gds.sha: $(TILE)/6_final.odb FORCE
+	$(call content_stamp,$@,$(TILE)/6_final.def $(TILE_LEFS) $(TILE_CELL_GDS) $(KIT_DIR)/KLayout/asap7.lyt)
+
+$(TILE)/6_final.gds: $(TILE)/gds.sha
+	@echo "stage agu_tile/gds"
+	@start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE)/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE) && \
+	klayout -zz -rd design_name=agu_tile -rd in_def=$(TILE)/6_final.def -rd in_files="$(TILE_CELL_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TILE)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/logs/gds.log 2>&1 || { tail -n 30 $(TILE)/logs/gds.log; exit 1; }; \
+	echo "runtime agu_tile/gds $$(( $$(date +%s) - start )) s" | tee $(TILE)/logs/gds.time
+
+# layout picture of the routed tile
+$(TILE)/final.png: $(TILE)/6_final.odb flow/agu_tile/final_picture.tcl
+	env BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/agu_tile/final_picture.tcl \
+	  > $(TILE)/logs/final_picture.log 2>&1 || { tail -n 30 $(TILE)/logs/final_picture.log; exit 1; }
 
 # timing, area and flavour figures of a placed database
 $(TILE)/reports/%.sha: $(TILE)/%.odb FORCE
@@ -59,8 +95,8 @@ $(TILE)/reports/%.rpt: $(TILE)/reports/%.sha
 # views for the top, one openroad session a corner
 TILE_VIEWS := $(TILE)/views/agu_tile.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TILE)/views/agu_tile_$(corner).lib)
 
-$(TILE)/views/views.sha: $(TILE)/place.odb FORCE
-	$(call content_stamp,$@,$(TILE)/place.odb flow/agu_tile/abstract.tcl flow/agu_tile/model.tcl flow/common/flow.tcl $(TILE_SDC))
+$(TILE)/views/views.sha: $(TILE)/6_final.odb FORCE
+	$(call content_stamp,$@,$(TILE)/6_final.odb flow/agu_tile/abstract.tcl flow/agu_tile/model.tcl flow/common/flow.tcl $(TILE_SDC))
 
 $(TILE)/views/agu_tile.lef: $(TILE)/views/views.sha
 	$(call openroad_stage,agu_tile,abstract)
@@ -73,6 +109,11 @@ synth-tile: $(TILE)/synth.v
 flow-tile: $(TILE)/stitch.odb $(TILE)/reports/stitch.rpt
 place-tile: $(TILE)/place.odb $(TILE)/reports/place.rpt
 report-tile: $(TILE)/reports/place.rpt
+cts-tile: $(TILE)/cts.odb $(TILE)/reports/cts.rpt
+route-tile: $(TILE)/route.odb $(TILE)/reports/route.rpt
+final-tile: $(TILE)/6_final.odb $(TILE)/reports/6_final.rpt
+gds-tile: $(TILE)/6_final.gds
+picture-tile: $(TILE)/final.png
 views-tile: $(TILE_VIEWS)
 
 clean-tile:

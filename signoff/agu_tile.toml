@@ -45,3 +45,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["in_booth[22]", "in_booth[23]"]
+reason = "the top Booth digit of a 14-bit stride is 0 or +1, so its two and neg bits are always 0 and the tile does not read them"

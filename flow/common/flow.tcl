@@ -15,7 +15,7 @@ set_thread_count $::env(NUM_CORES)
 set strip_ratio 5.0
 set tile_count 8
 set tile_channel 6.0
-set south_strip 4.0
+set south_strip 4.05
 set north_band 65.0
 
 # routing layers
@@ -115,4 +115,20 @@ proc check_supplies {} {
     if {[llength $floating]} { error "supply pins off their nets: [lrange $floating 0 9]" }
     check_power_grid -net VDD
     check_power_grid -net VSS
+}
+
+# parasitics of a routed database from the kit's extraction rules, read at
+# every loaded corner. the database must be written before, because the
+# extraction drops the router's patches.
+proc read_extracted_parasitics {spef} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+    write_spef $spef
+    set scenes [sta::scenes]
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes { read_spef -corner $scene $spef }
+    } else {
+        read_spef $spef
+    }
 }
