@@ -239,9 +239,9 @@ the core leaves reset.
 Test and scan
 -------------
 
-The design has full scan. After placement every flip-flop is replaced by the
-kit's scan flip-flop (``SDFH``), and the flops are stitched by location into
-chains of their own clock domain: four chains on ``clk`` and one on
+The design has full scan. Before global placement every flip-flop is
+replaced by the kit's scan flip-flop (``SDFH``), and after it the flops are
+stitched by location into chains of their own clock domain: four chains on ``clk`` and one on
 ``apb_clk`` at the top, and four on ``clk`` in each tile. A top ``clk`` chain
 passes the matching chain of each tile from ``u_tile0`` to ``u_tile7`` and
 then the top's own flops. The kit's scan flop has only an inverted output,
@@ -250,6 +250,28 @@ test enable, so every register shifts in the ``shift`` mode.
 
 Each synchronizer lies on its chain as an ordered segment, first stage then
 second, and no chain ends on a first stage.
+
+Verification
+------------
+
+The reference model (``model/agu_model_pkg.sv``) computes each lane's address
+and range and the requests of an instruction with plain wide arithmetic,
+straight from the formulas above. The top testbench checks every request
+against it, with a model of the descriptor table that applies a write after
+any instruction accepted at the same edge. Its runs cover the sustained
+workload (which gives the throughput, the block latency and the activity for
+power), random formats and masks, heavy coalescing, extreme fields,
+back-pressure, descriptor writes, bubbles and holds in every pipeline cycle,
+the APB registers, and each reset alone and both together. The tile
+testbench checks every lane of the tile against the model under random holds
+and resets, and measures the tile latency.
+
+Outside the sign-off command the project checks the floorplan and scan
+targets, shifts a pattern through every scan chain, simulates the reset in
+four-state logic, and measures register fanout, SLVT share and the tile's
+stage balance. Still to be built are the flat timing of the two levels
+together and the check that every tile instance carries power in the top's IR
+analysis.
 
 Floorplan and clocking
 ----------------------
@@ -295,7 +317,12 @@ The top has rails in its own cell areas, M7 straps that reach the tiles' M6
 straps, and M8 and M9 over the whole die. The static IR limit of 3% per rail
 is shared as 0.5% in the tile and 2.5% in the top, because the drops of the
 levels add. The top's drop is judged from bump feed points on M9 at a 50 um
-pitch.
+pitch. In the top's analysis each tile instance draws the power of the tile's
+own sign-off run, at its M6 strap pins, besides the macros' stated power
+(1.0 mW for each descriptor macro, 2.5 mW for each queue macro) and the top's
+own cells. A tile instance with no power fails the top's analysis, because
+the tiles hold most of the unit's cells and the drop under them would
+otherwise go unchecked.
 
 Sizes and margins
 -----------------
