@@ -124,6 +124,9 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/place.odb
 -include flow/agu_top/top.mk
 
+# the project's own checks beside the sign-off command
+include flow/common/checks.mk
+
 # floorplan and scan targets of the placed tile
 CHECK_DB ?= $(TILE)/stitch.odb
 check-floorplan: $(CHECK_DB)
@@ -152,7 +155,7 @@ early-top: $(TOP)/synth.v $(TILE_VIEWS)
 early: early-tile early-top
 
 # what CI runs; every step runs, and the last line counts them
-TEST_STEPS := bench-tile bench-top flow-tile early-tile synth-top early-top check-floorplan
+TEST_STEPS := bench-tile bench-top check-reset selftest-reset selftest-fanout selftest-slvt selftest-balance flow-tile early-tile synth-top early-top check-floorplan
 
 test:
 	@passed=0; failed=0; \
