@@ -96,8 +96,8 @@ the test or run that covers it. Test names are runs of the top testbench
      - medium
      - 0.5% in the tile and 2.5% in the top, judged from bump feed points on
        M9 at a 50 um pitch.
-     - not run yet: the IR check at both levels with those sources comes
-       with the first routed layouts
+     - the tile's sign-off run (0.14% at 8.89 mW, run record R04); the
+       top's IR check with bump sources is not run yet
    * - DR-9
      - ``dw_ready`` and ``op_ready`` stay high during the core reset (the
        write register is empty), so a descriptor write offered then is taken

@@ -13,7 +13,13 @@ R01    agu_top     synthesis        n/a       n/a       n/a        n/a       n/a
 R02    agu_tile    placement        0 (+50)   0         -2.5 (FF)  n/a       n/a    2,053
 R03    agu_top     placement        0 (+45)   0         1.8        n/a       n/a    4,322
 R03    agu_top     global route     -87.7     -113.3    2.4        0         n/a    4,322
+R04    agu_tile    sign-off         0 (+20)   0         8.6 (FF)   0         0      2,247
+R05    agu_top     placement        0 (+103)  0         7.9        n/a       n/a    5,000
+R05    agu_top     global route     -208.3    -4,233.5  8.3        0         n/a    5,000
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
-GHz, R03 top placed at 1.0 GHz.
+GHz, R03 top placed at 1.0 GHz, R04 tile routed and signed off, R05 top with
+scan chains on the routed tile's views. The R04 slacks are from extracted
+parasitics with propagated clocks; the regional attempts of R05 that were
+stopped have no row.

@@ -63,8 +63,20 @@ set centre_east [tcl::mathfunc::min {*}$east_edges]
 set band_bottom [um [[[lindex [instances_of fakeram7_64x256] 0] getBBox] yMin]]
 
 # instruction fields and descriptor writes on the south edge below the centre
+# About 200 nets climb from here to the band. Squeezed into the span of the
+# inner macros they all took the 6 um channel between the two centre tiles and
+# overflowed it, so they are spread under both centre tiles and climb on M7.
+set centre_tiles {}
+foreach tile [instances_of agu_tile] {
+    set box [$tile getBBox]
+    if {[um [$box xMin]] < $centre + [um [$box getDX]] && [um [$box xMax]] > $centre - [um [$box getDX]]} {
+        lappend centre_tiles $box
+    }
+}
+set south_west [tcl::mathfunc::min {*}[lmap box $centre_tiles {um [$box xMin]}]]
+set south_east [tcl::mathfunc::max {*}[lmap box $centre_tiles {um [$box xMax]}]]
 set south_centre [port_names {op_valid op_ready op_desc* op_imm* op_soffset* op_store op_tag* dw_*}]
-set_io_pin_constraint -pin_names $south_centre -region bottom:$centre_west-$centre_east
+set_io_pin_constraint -pin_names $south_centre -region bottom:$south_west-$south_east
 
 # requests on the north edge above the centre, clock and reset in the middle
 place_pin -pin_name clk -layer M5 -location [list $centre [expr {$die_y1 - $pin_length / 2}]] -pin_size [list 0.024 $pin_length] -force_to_die_boundary

@@ -201,6 +201,7 @@ foreach layer_name {M2 M4 M6} {
     puts $report [format "%s: %d nets on %d tracks" $layer_name $used [dict get $supply $layer_name]]
 }
 
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing
 puts $report "after global route: [slacks], scan_out\[0:3\] worst [scan_out_slack] ps"
 

@@ -9,7 +9,7 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top placed](runs/img/r03_top_place.png)
+![agu_top placed](runs/img/r05_top_place.png)
 
 The unit is **not signed off**. The tile `agu_tile` is signed off at 1.0 GHz
 (`SIGNOFF PASS`, run record R04). The top `agu_top` is placed at 1.0 GHz
@@ -20,7 +20,7 @@ open, and every open item is listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +19.9 ps routed and extracted; top: +101 ps placed, -407 ps with global-route parasitics on the coalescer-to-queue path | R04, R05 |
+| core clock at SS, setup | 1.0 GHz | tile: +19.9 ps routed and extracted; top: +103 ps placed, -208 ps with global-route parasitics on the coalescer-to-queue path | R04, R05 |
 | hold at SS and FF | met | tile: +8.6 ps at FF; top: not judged (no clock tree) | R04 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
