@@ -53,7 +53,7 @@ It runs the benches, coverage and mutants of both levels, the tile flow
 through placement, the tile's routing and views (the top is synthesized
 against them), the top's synthesis, `signoff run --early` on both levels and
 the floorplan and scan check, and ends with a line `N passed, N failed`.
-It takes about 45 minutes on four cores, most of it the tile's detailed
+It takes about 30 minutes on four cores, half of it the tile's detailed
 routing.
 
 Other targets: `make place-tile`, `make final-tile gds-tile views-tile`,
