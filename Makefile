@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE test bench early check-floorplan synth-tile place-tile views-tile flow-tile \
+.PHONY: FORCE test signoff signoff-tile signoff-top bench early check-floorplan synth-tile place-tile views-tile flow-tile \
 	report-tile cts-tile route-tile final-tile gds-tile picture-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
 
 include flow/common/flow.mk
@@ -45,7 +45,8 @@ $(eval $(call tile_stage,pins,floorplan.odb,))
 $(eval $(call tile_stage,grid,pins.odb,))
 $(eval $(call tile_stage,scan,grid.odb,))
 $(eval $(call tile_stage,gplace,scan.odb,$(TILE_SDC)))
-$(eval $(call tile_stage,stitch,gplace.odb,$(TILE_SDC)))
+$(eval $(call tile_stage,clone,gplace.odb,$(TILE_SDC) flow/common/clone.tcl))
+$(eval $(call tile_stage,stitch,clone.odb,$(TILE_SDC)))
 $(eval $(call tile_stage,place,stitch.odb,$(TILE_SDC)))
 $(eval $(call tile_stage,cts,place.odb,$(TILE_SDC)))
 $(eval $(call tile_stage,route,cts.odb,$(TILE_SDC)))
@@ -153,6 +154,30 @@ early-top: $(TOP)/synth.v $(TILE_VIEWS)
 	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/agu_top.early
 
 early: early-tile early-top
+
+# whole sign-off runs, the tile's first, since the top reads its result
+signoff-tile: $(TILE)/6_final.gds $(TILE_VIEWS) $(TILE)/final.png
+	$(SIGNOFF) run signoff/agu_tile.toml -j $(NUM_CORES)
+
+signoff-top: $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/final.png check-bumps
+	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES)
+
+# every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks on the final databases
+SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan check-floorplan-top check-scan-tile check-scan-top \
+	check-reset check-fanout-tile check-fanout-top check-slvt check-balance check-flat-timing check-clock-tree
+SIGNOFF_DBS := CHECK_DB=$(TILE)/6_final.odb TOP_CHECK_DB=$(TOP)/6_final.odb \
+	CHECKS_TILE_DB=$(TILE)/6_final.odb CHECKS_TOP_DB=$(TOP)/6_final.odb
+
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_DBS); then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed:$$failures"; \
+	test $$failed -eq 0
 
 # what CI runs; every step runs, and the last line counts them
 TEST_STEPS := bench-tile bench-top check-reset selftest-reset selftest-fanout selftest-slvt selftest-balance flow-tile early-tile synth-top early-top check-floorplan

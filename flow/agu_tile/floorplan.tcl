@@ -6,11 +6,12 @@ read_verilog [file join $build_dir synth.v]
 link_design agu_tile
 
 # outline
-# the core holds the synthesized cells at 60% once scan, the clock tree and
-# repair have added about a fifth. the tile's width and height then make the
-# row of eight tiles and the top's south strip and north band a 5:1 die.
+# the core holds the synthesized cells at 60% once scan, register clones, the
+# clock tree and repair have added a quarter. the tile's width and height then
+# make the row of eight tiles and the top's south strip and north band a 5:1
+# die.
 set utilization 0.60
-set growth 0.20
+set growth 0.25
 set margin 1.08
 
 set block [ord::get_db_block]

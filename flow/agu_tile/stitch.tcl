@@ -1,7 +1,7 @@
 source flow/common/flow.tcl
 
 read_libraries slow
-read_stage gplace
+read_stage clone
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,7 +4,7 @@
 # $(BUILD)/L/logs/S.log and its reports in $(BUILD)/L/reports/. synthesis
 # writes $(BUILD)/L/synth.v. a stage reruns only when the sha256 of its inputs,
 # kept in $(BUILD)/L/S.sha, changes. the tile's stages are floorplan, pins,
-# grid, scan, gplace, stitch and place, and its views for the top are
+# grid, scan, gplace, clone, stitch and place, and its views for the top are
 # $(BUILD)/agu_tile/views/agu_tile.lef and agu_tile_CORNER.lib.
 
 BUILD ?= build
