@@ -80,13 +80,21 @@ module agu_coalescer
     end
   end
 
-  // request fields
-  always_comb begin
-    request_line = '0;
-    for (int k = 0; k < WAVE; k++) begin
-      request_line = request_line | (head_line[k*LINE_W +: LINE_W] & {LINE_W{start[k]}});
-    end
+  // line of the run's first lane
+  // The select is written as a balanced and-or tree. Written as a loop it
+  // synthesized to a chain of complex gates that ran the length of the band.
+  logic [LINE_W-1:0] line_tree [2*WAVE-1];
+
+  for (genvar k = 0; k < WAVE; k++) begin : g_line_leaf
+    assign line_tree[WAVE-1+k] = head_line[k*LINE_W +: LINE_W] & {LINE_W{start[k]}};
   end
+
+  for (genvar node = 0; node < WAVE - 1; node++) begin : g_line_node
+    assign line_tree[node] = line_tree[2*node+1] | line_tree[2*node+2];
+  end
+
+  // request fields
+  assign request_line = line_tree[0];
 
   for (genvar k = 0; k < WAVE; k++) begin : g_offset
     assign request_offset[k*BYTE_W +: BYTE_W] = head_byte[k*BYTE_W +: BYTE_W] & {BYTE_W{run[k]}};
