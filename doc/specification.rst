@@ -269,9 +269,16 @@ and resets, and measures the tile latency.
 Outside the sign-off command the project checks the floorplan and scan
 targets, shifts a pattern through every scan chain, simulates the reset in
 four-state logic, and measures register fanout, SLVT share and the tile's
-stage balance. Still to be built are the flat timing of the two levels
-together and the check that every tile instance carries power in the top's IR
-analysis.
+stage balance. It also times both levels flat, from both final netlists with
+the top's parasitics and each tile instance's own, in both modes at SS and
+FF, and measures the core clock tree across the hierarchy. The tree's sinks
+are the top's registers, every tile's registers and the SRAM clock pins. Its
+skew over all of them must be at most 100 ps at SS, a tenth of the period,
+and the slew at every register clock pin at most 60 ps at TT.
+
+The sign-off command applies each tile instance's power from the tile's own
+sign-off run in the top's IR analysis, so no check of the project's own is
+needed for it.
 
 Floorplan and clocking
 ----------------------
@@ -306,8 +313,17 @@ reaches both end tiles over the same distance.
 
 One core clock tree, rooted at the north centre, serves the top's registers
 and all tiles. The tiles are timed at the top from their own Liberty and
-balanced to the top's registers. The macro clock pins hang on the register
-tree.
+balanced to the top's registers through the insertion delay that the Liberty
+gives. The SRAM clock pins are taken off the net before the tree is built and
+then joined to the nearest leaf of the register tree, so each SRAM is clocked
+with the flops that launch its inputs.
+
+No register drives more than 24 sinks at either level. After global placement
+each register with more sinks is cloned, the sinks are split into groups of at
+most 23 by location (the scan chain adds one), and each clone is placed at the
+centre of its group. At the top this clones the skid buffer's ``full`` flag
+(3,418 sinks, 148 clones) and the queue's ``prefetch_head`` and
+``fetch_bank`` (about 690 sinks each).
 
 Power grid
 ~~~~~~~~~~
@@ -334,9 +350,11 @@ The plan sized the tile from 26,000 cells at 0.085 um2 at 60%, about
 3,700 um2. Trial synthesis gave 13,629 cells and 1,898 um2 for four lanes
 (0.139 um2 a cell). Three lanes would give about 10,500 cells, further from
 the planned count, and would need a packing sequencer to keep 8 x ``LANES``
-lanes a cycle, so ``LANES`` is 4. With 20% growth for scan, clock tree and
-repair at 60%, the core needs 3,797 um2, and the floorplan makes the tile
-73.0 x 56.2 um.
+lanes a cycle, so ``LANES`` is 4. The core allows 25% growth for scan, register
+clones, the clock tree and repair at 60%: with 20% the routed tile reached
+58.7% without clones, and the 164 clones and their effect on repair added 2.2
+points. The core then needs 3,955 um2, and the floorplan makes the tile
+73.872 x 57.780 um.
 
 Top
 ~~~

@@ -16,10 +16,11 @@ R03    agu_top     global route     -87.7     -113.3    2.4        0         n/a
 R04    agu_tile    sign-off         0 (+20)   0         8.6 (FF)   0         0      2,247
 R05    agu_top     placement        0 (+103)  0         7.9        n/a       n/a    5,000
 R05    agu_top     global route     -208.3    -4,233.5  8.3        0         n/a    5,000
+R06    agu_tile    sign-off         0 (+23)   0         6.1 (FF)   0         0      2,339
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
 GHz, R03 top placed at 1.0 GHz, R04 tile routed and signed off, R05 top with
-scan chains on the routed tile's views. The R04 slacks are from extracted
-parasitics with propagated clocks; the regional attempts of R05 that were
-stopped have no row.
+scan chains on the routed tile's views, R06 tile with register clones. The
+R04 and R06 slacks are from extracted parasitics with propagated clocks; the
+regional attempts of R05 that were stopped have no row.
