@@ -165,7 +165,8 @@ signoff-top: $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/final.png check-bumps
 # every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks on the final databases
 SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan check-floorplan-top check-scan-tile check-scan-top \
-	check-reset check-fanout-tile check-fanout-top check-slvt check-balance check-flat-timing check-clock-tree
+	check-reset check-fanout-tile check-fanout-top check-slvt check-balance check-flat-timing check-clock-tree \
+	selftest-flat-timing selftest-clock-tree
 SIGNOFF_DBS := CHECK_DB=$(TILE)/6_final.odb TOP_CHECK_DB=$(TOP)/6_final.odb \
 	CHECKS_TILE_DB=$(TILE)/6_final.odb CHECKS_TOP_DB=$(TOP)/6_final.odb
 

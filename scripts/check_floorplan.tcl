@@ -85,6 +85,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set block_area 0.0
 foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     if {[is_block $inst]} {
         set block_area [expr {$block_area + [area_of $inst]}]
     } else {

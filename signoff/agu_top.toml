@@ -1,4 +1,4 @@
-include = "signoff/agu_top.limits.toml"
+include = ["signoff/agu_top.limits.toml", "signoff/agu_top.bumps.toml"]
 design = "designs/agu_top.json"
 
 [files]

@@ -1,4 +1,4 @@
-.PHONY: check-scan-tile check-scan-top check-reset check-fanout-tile check-slvt check-balance \
+.PHONY: check-scan-tile check-scan-top check-reset check-fanout-tile check-fanout-top check-bumps check-slvt check-balance \
 	check-scripts-selftest selftest-scan selftest-reset selftest-fanout selftest-slvt selftest-balance
 
 CHECKS ?= $(BUILD)/checks
@@ -26,6 +26,16 @@ check-reset:
 check-fanout-tile: $(CHECKS_TILE_DB)
 	@mkdir -p $(CHECKS)
 	$(CHECK_ENV) CHECK_DB=$(CHECKS_TILE_DB) $(CHECK_OPENROAD) scripts/register_fanout.tcl
+
+check-fanout-top: $(CHECKS_TOP_DB)
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) CHECK_DB=$(CHECKS_TOP_DB) $(CHECK_OPENROAD) scripts/register_fanout.tcl
+
+# the top's bump feed points, written from its grid, must equal the sign-off configuration's
+check-bumps: $(TOP)/6_final.odb
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) CHECK_DB=$(TOP)/6_final.odb BUMPS_OUT=$(CHECKS)/agu_top.bumps.toml $(CHECK_OPENROAD) scripts/bump_sources.tcl
+	diff signoff/agu_top.bumps.toml $(CHECKS)/agu_top.bumps.toml
 
 # both levels are judged even when the first fails
 check-slvt: $(CHECKS_TILE_DB) $(CHECKS_TOP_DB)
@@ -78,3 +88,49 @@ selftest-balance:
 	  $(CHECK_OPENROAD) scripts/stage_balance.tcl)
 
 check-scripts-selftest: selftest-scan selftest-reset selftest-fanout selftest-slvt selftest-balance
+
+# flat timing and clock tree across the hierarchy, in sta, on the layouts and
+# parasitics that the sign-off runs of both levels wrote
+.PHONY: check-flat-timing check-clock-tree selftest-flat-timing selftest-clock-tree
+
+STA ?= sta
+FLAT_TOP ?= $(SIGNOFF_OUT)/agu_top
+FLAT_TILE ?= $(SIGNOFF_OUT)/agu_tile
+FLAT_ENV = env LEVEL=agu_top STAGE=check NUM_CORES=$(NUM_CORES)
+FLAT_STA = $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# every mode and corner is judged even when one fails
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for mode in func shift; do \
+	  for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	    $(FLAT_ENV) BUILD=$(CHECKS) TOP_SIGNOFF=$(FLAT_TOP) TILE_SIGNOFF=$(FLAT_TILE) MODE=$$mode CORNER=$$corner \
+	      $(FLAT_STA) scripts/flat_timing.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+check-clock-tree:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for corner in $(SLOW_CORNER) $(TYPICAL_CORNER); do \
+	  $(FLAT_ENV) BUILD=$(CHECKS) TOP_SIGNOFF=$(FLAT_TOP) TILE_SIGNOFF=$(FLAT_TILE) MODE=func CORNER=$$corner \
+	    $(FLAT_STA) scripts/clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# the bad inputs run on the signed-off tile alone
+FLAT_CASE = $(FLAT_ENV) BUILD=$(SELFTEST) TOP_SIGNOFF=$(FLAT_TILE) MODE=func CORNER=$(SLOW_CORNER)
+
+selftest-flat-timing:
+	$(call expect_failure,flat_timing_fast_clock,FAIL  setup slack,\
+	  $(FLAT_CASE) TILE_SIGNOFF= SDC=tests/cases/flat_timing_fast_clock.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_unknown_port,flat_timing_unknown_port.sdc: Warning,\
+	  $(FLAT_CASE) TILE_SIGNOFF= SDC=tests/cases/flat_timing_unknown_port.sdc $(FLAT_STA) scripts/flat_timing.tcl)
+	$(call expect_failure,flat_timing_no_spef,missing input $(SELFTEST)/no_block/parasitics/$(SLOW_CORNER).spef,\
+	  $(FLAT_CASE) TILE_SIGNOFF=$(SELFTEST)/no_block $(FLAT_STA) scripts/flat_timing.tcl)
+
+selftest-clock-tree:
+	$(call expect_failure,clock_tree_skewed,FAIL  global skew,\
+	  $(FLAT_CASE) TILE_SIGNOFF= SDC=tests/cases/clock_tree_skewed.sdc $(FLAT_STA) scripts/clock_tree.tcl)
