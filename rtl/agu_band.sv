@@ -88,6 +88,7 @@ module agu_band
   logic [WAVE-1:0]        head_join;
   logic [WAVE-1:0]        head_below_last;
   logic                   head_one_run;
+  logic [WAVE-1:0]        head_first_start;
   logic [WAVE-1:0]        head_zero;
   logic [7:0]             head_tag;
   logic                   head_store;
@@ -115,6 +116,7 @@ module agu_band
     .head_join        (head_join),
     .head_below_last  (head_below_last),
     .head_one_run     (head_one_run),
+    .head_first_start (head_first_start),
     .head_zero        (head_zero),
     .head_tag         (head_tag),
     .head_store       (head_store),
@@ -143,33 +145,34 @@ module agu_band
   logic                   request_split;
 
   agu_coalescer u_coalescer (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .head_valid      (head_valid),
-    .head_line       (head_line),
-    .head_byte       (head_byte),
-    .head_live       (head_live),
-    .head_straddle   (head_straddle),
-    .head_join       (head_join),
-    .head_below_last (head_below_last),
-    .head_one_run    (head_one_run),
-    .head_zero       (head_zero),
-    .head_tag        (head_tag),
-    .head_store      (head_store),
-    .head_size       (head_size),
-    .can_take        (can_take),
-    .take            (take),
-    .pop             (pop),
-    .request_line    (request_line),
-    .request_lanes   (request_lanes),
-    .request_offset  (request_offset),
-    .request_zero    (request_zero),
-    .request_size    (request_size),
-    .request_store   (request_store),
-    .request_tag     (request_tag),
-    .request_first   (request_first),
-    .request_last    (request_last),
-    .request_split   (request_split)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .head_valid       (head_valid),
+    .head_line        (head_line),
+    .head_byte        (head_byte),
+    .head_live        (head_live),
+    .head_straddle    (head_straddle),
+    .head_join        (head_join),
+    .head_below_last  (head_below_last),
+    .head_one_run     (head_one_run),
+    .head_first_start (head_first_start),
+    .head_zero        (head_zero),
+    .head_tag         (head_tag),
+    .head_store       (head_store),
+    .head_size        (head_size),
+    .can_take         (can_take),
+    .take             (take),
+    .pop              (pop),
+    .request_line     (request_line),
+    .request_lanes    (request_lanes),
+    .request_offset   (request_offset),
+    .request_zero     (request_zero),
+    .request_size     (request_size),
+    .request_store    (request_store),
+    .request_tag      (request_tag),
+    .request_first    (request_first),
+    .request_last     (request_last),
+    .request_split    (request_split)
   );
 
   // request queue

@@ -12,6 +12,7 @@ module agu_coalescer
   input  logic [WAVE-1:0]        head_join,
   input  logic [WAVE-1:0]        head_below_last,
   input  logic                   head_one_run,
+  input  logic [WAVE-1:0]        head_first_start,
   input  logic [WAVE-1:0]        head_zero,
   input  logic [7:0]             head_tag,
   input  logic                   head_store,
@@ -44,21 +45,26 @@ module agu_coalescer
 
   logic            first;
   logic [WAVE-1:0] remaining;
+  logic [WAVE-1:0] remaining_start;
   logic [WAVE-1:0] pending;
 
   assign pending = first ? head_live : remaining;
 
   // next run
+  // The start lane is held in flops, the first run's from the skid buffer and
+  // later ones from the previous cycle. Derived from the pending lanes in the
+  // same cycle, the one-hot select let synthesis turn the line select into a
+  // priority chain of 32 gates along the band.
+  logic [WAVE-1:0] start;
   logic [WAVE-1:0] from_start;
   logic [WAVE-1:0] past_start;
-  logic [WAVE-1:0] start;
   logic [WAVE-1:0] cut;
   logic [WAVE-1:0] run;
   logic            last;
 
-  assign from_start = prefix_or(pending);
+  assign start = first ? head_first_start : remaining_start;
+  assign from_start = prefix_or(start);
   assign past_start = from_start << 1;
-  assign start = pending & ~past_start;
   assign cut = prefix_or(~head_join & past_start);
   assign run = from_start & ~cut;
 
@@ -70,19 +76,25 @@ module agu_coalescer
   assign pop = take & last;
 
   // lanes past the run stay pending
+  logic [WAVE-1:0] next_remaining;
+  logic [WAVE-1:0] next_start;
+
+  assign next_remaining = pending & cut;
+  assign next_start = next_remaining & ~(prefix_or(next_remaining) << 1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first     <= 1'b1;
-      remaining <= '0;
+      first           <= 1'b1;
+      remaining       <= '0;
+      remaining_start <= '0;
     end else if (take) begin
-      first     <= last;
-      remaining <= pending & cut;
+      first           <= last;
+      remaining       <= next_remaining;
+      remaining_start <= next_start;
     end
   end
 
-  // line of the run's first lane
-  // The select is written as a balanced and-or tree. Written as a loop it
-  // synthesized to a chain of complex gates that ran the length of the band.
+  // line of the run's first lane, as a balanced and-or tree
   logic [LINE_W-1:0] line_tree [2*WAVE-1];
 
   for (genvar k = 0; k < WAVE; k++) begin : g_line_leaf

@@ -24,6 +24,7 @@ module agu_skid
   output logic [WAVE-1:0]        head_join,
   output logic [WAVE-1:0]        head_below_last,
   output logic                   head_one_run,
+  output logic [WAVE-1:0]        head_first_start,
   output logic [WAVE-1:0]        head_zero,
   output logic [7:0]             head_tag,
   output logic                   head_store,
@@ -51,13 +52,23 @@ module agu_skid
   localparam int TAG_LO      = ZERO_LO + WAVE;
   localparam int STORE_BIT   = TAG_LO + 8;
   localparam int SIZE_LO     = STORE_BIT + 1;
-  localparam int ENTRY_W     = SIZE_LO + 2;
+  localparam int START_LO    = SIZE_LO + 2;
+  localparam int ENTRY_W     = START_LO + WAVE;
 
   function automatic logic [WAVE-2:0] suffix_or(input logic [WAVE-2:0] lanes);
     logic [WAVE-2:0] result;
     result = lanes;
     for (int step = 1; step < WAVE - 1; step = step * 2) begin
       result = result | (result >> step);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [WAVE-1:0] prefix_or(input logic [WAVE-1:0] lanes);
+    logic [WAVE-1:0] result;
+    result = lanes;
+    for (int step = 1; step < WAVE; step = step * 2) begin
+      result = result | (result << step);
     end
     return result;
   endfunction
@@ -94,11 +105,16 @@ module agu_skid
   assign below_last = suffix_or(run_start);
   assign one_run = ~|(collect_live[WAVE-2:0] & below_last);
 
+  // lowest live lane, where the first run starts
+  logic [WAVE-1:0] first_start;
+
+  assign first_start = collect_live & ~(prefix_or(collect_live) << 1);
+
   logic [WAVE-1:0]    zero_lanes;
   logic [ENTRY_W-1:0] incoming;
 
   assign zero_lanes = collect_oor & {WAVE{~collect_store}};
-  assign incoming = {collect_size, collect_store, collect_tag, zero_lanes, below_last, join_lanes, collect_straddle, collect_live, collect_byte, collect_line, one_run};
+  assign incoming = {first_start, collect_size, collect_store, collect_tag, zero_lanes, below_last, join_lanes, collect_straddle, collect_live, collect_byte, collect_line, one_run};
 
   // occupancy, full is entry 1 valid and is the band's own hold
   logic full;
@@ -147,31 +163,59 @@ module agu_skid
   end
 
   // entries
-  logic               head_clk;
-  logic               tail_clk;
+  // Each tile's lanes have their own pair of clock gates, so that every gated
+  // tree stays within one tile's width. One gate for the whole entry drove
+  // 1,700 flops along the band, and its clock pin then sat 400 ps ahead of
+  // the flops that time its enable. Fields shared by all lanes go with the
+  // centre gate.
+  function automatic int lane_group(input int position);
+    if (position >= LINE_LO && position < BYTE_LO) return (position - LINE_LO) / LINE_W / LANES;
+    if (position >= BYTE_LO && position < LIVE_LO) return (position - BYTE_LO) / BYTE_W / LANES;
+    if (position >= LIVE_LO && position < STRADDLE_LO) return (position - LIVE_LO) / LANES;
+    if (position >= STRADDLE_LO && position < JOIN_LO) return (position - STRADDLE_LO) / LANES;
+    if (position >= JOIN_LO && position < BELOW_LO) return (position - JOIN_LO + 1) / LANES;
+    if (position >= BELOW_LO && position < ZERO_LO) return (position - BELOW_LO) / LANES;
+    if (position >= ZERO_LO && position < TAG_LO) return (position - ZERO_LO) / LANES;
+    if (position >= START_LO) return (position - START_LO) / LANES;
+    return TILES / 2;
+  endfunction
+
+  logic [TILES-1:0]   head_clk;
+  logic [TILES-1:0]   tail_clk;
   logic [ENTRY_W-1:0] head_entry;
   logic [ENTRY_W-1:0] tail_entry;
 
-  agu_clock_gate u_gate_head (
-    .clk         (clk),
-    .enable      (load_head),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  for (genvar group = 0; group < TILES; group++) begin : g_gate
+    agu_clock_gate u_gate_head (
+      .clk         (clk),
+      .enable      (load_head),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[group])
+    );
 
-  agu_clock_gate u_gate_tail (
-    .clk         (clk),
-    .enable      (load_tail),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_entry <= full ? tail_entry : incoming;
+    agu_clock_gate u_gate_tail (
+      .clk         (clk),
+      .enable      (load_tail),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk[group])
+    );
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_entry <= incoming;
+  for (genvar position = 0; position < ENTRY_W; position++) begin : g_entry
+    localparam int GROUP = lane_group(position);
+    logic head_bit;
+    logic tail_bit;
+
+    always_ff @(posedge head_clk[GROUP]) begin
+      head_bit <= full ? tail_entry[position] : incoming[position];
+    end
+
+    always_ff @(posedge tail_clk[GROUP]) begin
+      tail_bit <= incoming[position];
+    end
+
+    assign head_entry[position] = head_bit;
+    assign tail_entry[position] = tail_bit;
   end
 
   assign head_one_run = head_entry[ONE_RUN_BIT];
@@ -185,6 +229,7 @@ module agu_skid
   assign head_tag = head_entry[TAG_LO +: 8];
   assign head_store = head_entry[STORE_BIT];
   assign head_size = head_entry[SIZE_LO +: 2];
+  assign head_first_start = head_entry[START_LO +: WAVE];
 
   // out-of-range counts of each wave written
   logic [5:0] oor_count;
