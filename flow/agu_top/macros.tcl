@@ -132,6 +132,28 @@ set halo_y 0.54
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
+# no rows in the channels between tiles
+# The placer filled the centre channel with the 128 descriptor-write data
+# flops, and the nets from the pins under the centre tiles then crowded the
+# south strip's horizontal tracks to reach them (global-route overflow 455).
+# Without rows there, those flops go to the north band, which the nets reach
+# straight over the tiles on M7.
+for {set index 1} {$index < $tile_count} {incr index} {
+    set west_edge [[[lindex $tiles [expr {$index - 1}]] getBBox] xMax]
+    set east_edge [[[lindex $tiles $index] getBBox] xMin]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $west_edge && [$box xMax] <= $east_edge} { odb::dbRow_destroy $row }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} &&
+            [$box xMin] >= $west_edge && [$box xMax] <= $east_edge} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 set report [open [file join $reports_dir macros.txt] w]
 foreach inst [concat $tiles $tables $queues] {
     set box [$inst getBBox]

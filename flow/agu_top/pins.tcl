@@ -65,7 +65,10 @@ set band_bottom [um [[[lindex [instances_of fakeram7_64x256] 0] getBBox] yMin]]
 # instruction fields and descriptor writes on the south edge below the centre
 # About 200 nets climb from here to the band. Squeezed into the span of the
 # inner macros they all took the 6 um channel between the two centre tiles and
-# overflowed it, so they are spread under both centre tiles and climb on M7.
+# overflowed it. Left to the pin placer inside the span of both centre tiles,
+# they packed into 22 um again and overflowed the south strip beside it, so
+# they are spread evenly over both tiles, on free M5 tracks between the lane
+# pins, and climb on M7.
 set centre_tiles {}
 foreach tile [instances_of agu_tile] {
     set box [$tile getBBox]
@@ -75,8 +78,38 @@ foreach tile [instances_of agu_tile] {
 }
 set south_west [tcl::mathfunc::min {*}[lmap box $centre_tiles {um [$box xMin]}]]
 set south_east [tcl::mathfunc::max {*}[lmap box $centre_tiles {um [$box xMax]}]]
-set south_centre [port_names {op_valid op_ready op_desc* op_imm* op_soffset* op_store op_tag* dw_*}]
-set_io_pin_constraint -pin_names $south_centre -region bottom:$south_west-$south_east
+set south_centre [lsort -dictionary [port_names {op_valid op_ready op_desc* op_imm* op_soffset* op_store op_tag* dw_*}]]
+
+set m5 [$tech findLayer M5]
+set pitch [[$block findTrackGrid $m5] getGridX]
+set track_step [expr {[lindex $pitch 1] - [lindex $pitch 0]}]
+set taken {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        if {[$box yMin] == 0} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+}
+set step [expr {($south_east - $south_west) / [llength $south_centre]}]
+set index 0
+foreach port $south_centre {
+    set wanted [expr {round(($south_west + ($index + 0.5) * $step) * $dbu)}]
+    set x [lindex $pitch [expr {int(round(double($wanted - [lindex $pitch 0]) / $track_step))}]]
+    for {set offset 0} {1} {incr offset} {
+        set found ""
+        foreach candidate [list [expr {$x + $offset * $track_step}] [expr {$x - $offset * $track_step}]] {
+            if {[llength [lmap used $taken { expr {abs($used - $candidate) < 2 * $track_step ? 1 : [continue]} }]] == 0} {
+                set found $candidate
+                break
+            }
+        }
+        if {$found ne ""} break
+    }
+    lappend taken $found
+    place_pin -pin_name $port -layer M5 -location [list [um $found] [expr {$pin_length / 2}]] \
+        -pin_size [list [um [$m5 getWidth]] $pin_length] -force_to_die_boundary
+    incr index
+}
 
 # requests on the north edge above the centre, clock and reset in the middle
 place_pin -pin_name clk -layer M5 -location [list $centre [expr {$die_y1 - $pin_length / 2}]] -pin_size [list 0.024 $pin_length] -force_to_die_boundary

@@ -131,7 +131,7 @@ close $report
 
 # congestion
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -allow_congestion -verbose -congestion_report_file [file join $reports_dir congestion.rpt]
+global_route -allow_congestion -congestion_iterations 20 -verbose -congestion_report_file [file join $reports_dir congestion.rpt]
 set guides [file join $build_dir place.guide]
 write_guides $guides
 

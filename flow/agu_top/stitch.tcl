@@ -1,6 +1,6 @@
 source flow/common/flow.tcl
 
-read_stage gplace
+read_stage clone
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,8 +1,10 @@
-.PHONY: clean-top
+.PHONY: clean-top cts-top route-top final-top gds-top views-top picture-top
 
 # views of the hardened tile
 TOP_TILE_LEF ?= $(TILE)/views/agu_tile.lef
 TOP_TILE_LIB ?= $(TILE)/views/agu_tile_$(SLOW_CORNER).lib
+TOP_TILE_FAST_LIB ?= $(TILE)/views/agu_tile_$(FAST_CORNER).lib
+TOP_TILE_GDS ?= $(TILE)/6_final.gds
 TOP_SDC := constraints/agu_top_func.sdc constraints/agu_top_ports.sdc constraints/agu_top_apb.sdc
 
 # synthesis, with the tile as a black box from its Liberty view
@@ -31,7 +33,7 @@ $(TOP)/$(1).sha: $(TOP)/$(2) FORCE
 	$$(call content_stamp,$$@,$(TOP)/$(2) flow/agu_top/$(1).tcl flow/common/flow.tcl $(3))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sha
-	$$(call openroad_stage,agu_top,$(1),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB))
+	$$(call openroad_stage,agu_top,$(1),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB))
 endef
 
 $(eval $(call top_stage,floorplan,synth.v,$(TOP_TILE_LEF)))
@@ -40,11 +42,64 @@ $(eval $(call top_stage,pins,macros.odb,))
 $(eval $(call top_stage,pdn,pins.odb,))
 $(eval $(call top_stage,scan,pdn.odb,))
 $(eval $(call top_stage,gplace,scan.odb,$(TOP_SDC) $(TOP_TILE_LIB)))
-$(eval $(call top_stage,stitch,gplace.odb,))
+$(eval $(call top_stage,clone,gplace.odb,$(TOP_SDC) $(TOP_TILE_LIB) flow/common/clone.tcl))
+$(eval $(call top_stage,stitch,clone.odb,))
 $(eval $(call top_stage,place,stitch.odb,$(TOP_SDC) constraints/agu_top_shift.sdc $(TOP_TILE_LIB)))
+$(eval $(call top_stage,cts,place.odb,$(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+$(eval $(call top_stage,route,cts.odb,$(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
 
-# layout picture of the placed top
+# the final database, with its DEF and netlist, under the names that sign-off reads
+$(TOP)/final.sha: $(TOP)/route.odb FORCE
+	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/final.tcl flow/common/flow.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/final.sha
+	$(call openroad_stage,agu_top,final)
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# layout stream: kit cells and the tile's layout as instances, the SRAMs as
+# the empty abstracts that the kit ships
+TOP_LEFS := $(TILE_LEFS) $(KIT_DIR)/lef/fakeram7_128x64.lef $(KIT_DIR)/lef/fakeram7_64x256.lef $(TOP_TILE_LEF)
+
+$(TOP)/gds.sha: $(TOP)/6_final.odb FORCE
+	$(call content_stamp,$@,$(TOP)/6_final.def $(TOP_LEFS) $(TILE_CELL_GDS) $(TOP_TILE_GDS) $(KIT_DIR)/KLayout/asap7.lyt)
+
+$(TOP)/6_final.gds: $(TOP)/gds.sha
+	@echo "stage agu_top/gds"
+	@start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP) && \
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=agu_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TOP_TILE_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 || { tail -n 30 $(TOP)/logs/gds.log; exit 1; }; \
+	echo "runtime agu_top/gds $$(( $$(date +%s) - start )) s" | tee $(TOP)/logs/gds.time
+
+# views for integration, one openroad session a corner
+TOP_VIEWS := $(TOP)/views/agu_top.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TOP)/views/agu_top_$(corner).lib)
+
+$(TOP)/views/views.sha: $(TOP)/6_final.odb FORCE
+	$(call content_stamp,$@,$(TOP)/6_final.odb flow/agu_top/abstract.tcl flow/agu_top/model.tcl flow/common/flow.tcl $(TOP_SDC) $(TILE_VIEWS))
+
+$(TOP)/views/agu_top.lef: $(TOP)/views/views.sha
+	$(call openroad_stage,agu_top,abstract)
+
+$(TOP)/views/agu_top_%.lib: $(TOP)/views/views.sha
+	$(call openroad_stage,agu_top,model,VIEW_CORNER=$* TILE_VIEW_DIR=$(TILE)/views)
+	@mv $(TOP)/logs/model.log $(TOP)/logs/model_$*.log
+
+# layout pictures of the placed and the routed top
 place-top: $(TOP)/place.png
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+views-top: $(TOP_VIEWS)
+picture-top: $(TOP)/final.png
+
+$(TOP)/final.png: $(TOP)/6_final.odb flow/agu_top/final_picture.tcl
+	env BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/agu_top/final_picture.tcl \
+	  > $(TOP)/logs/final_picture.log 2>&1 || { tail -n 30 $(TOP)/logs/final_picture.log; exit 1; }
 
 $(TOP)/place.png: $(TOP)/place.odb flow/agu_top/picture.tcl
 	env BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit flow/agu_top/picture.tcl \

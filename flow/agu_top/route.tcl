@@ -1,0 +1,66 @@
+source flow/common/flow.tcl
+
+read_libraries {slow fast}
+foreach {corner tile_lib} [list slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)] {
+    read_liberty -corner $corner [file join $platform_dir lib NLDM fakeram7_128x64.lib]
+    read_liberty -corner $corner [file join $platform_dir lib NLDM fakeram7_64x256.lib]
+    read_liberty -corner $corner $tile_lib
+}
+read_stage cts
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+forbid_cells
+unset_dont_use [get_lib_cells */SDFH*]
+
+# global route on M2 to M7, which must end without overflow
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file [file join $reports_dir route_congestion.rpt] -verbose
+
+# repair on global-route parasitics, with the moved cells routed again
+# Nets that climb over the tiles on M7 or pass around them are longer than
+# the placement estimate, which is why placement left them unbuffered.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+repair_design -slew_margin 25 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+# the repair stops with RSZ-0060 when its buffer allowance runs out; what it
+# leaves is reported below and judged at sign-off
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+    puts "hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports_dir route_congestion_repair.rpt]
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+unset_case_analysis [get_ports scan_en]
+write_db [file join $build_dir route_global.odb]
+
+# fill before detailed routing, so that the router sees the decaps' metal
+set fill {}
+foreach vt $vt_tags {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill ${name}_ASAP7_75t_$vt }
+}
+filler_placement $fill
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc [file join $reports_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
+
+# the kit has no antenna rules, so this only confirms it
+check_antennas -report_file [file join $reports_dir route_antennas.rpt]
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+write_stage
