@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE test signoff signoff-tile signoff-top bench early check-floorplan synth-tile place-tile views-tile flow-tile \
+.PHONY: FORCE test signoff signoff-tile signoff-top handoff bench early check-floorplan synth-tile place-tile views-tile flow-tile \
 	report-tile cts-tile route-tile final-tile gds-tile picture-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
 
 include flow/common/flow.mk
@@ -154,6 +154,23 @@ early-top: $(TOP)/synth.v $(TILE_VIEWS)
 	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/agu_top.early
 
 early: early-tile early-top
+
+# hand-off to chip integration: layout, abstract, timing views, netlist,
+# parasitics and constraints of each level, with the stage-balance and
+# fanout reports of the final databases. a failing report is still handed
+# over, with its FAIL line.
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/agu_tile $(HANDOFF)/agu_top
+	for level in agu_tile agu_top; do \
+	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/views/*.lef \
+	    $(BUILD)/$$level/views/*.lib $(BUILD)/$$level/views/*.spef constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	-$(MAKE) --no-print-directory check-balance CHECKS_TILE_DB=$(TILE)/6_final.odb > $(HANDOFF)/agu_tile/stage_balance.txt
+	-$(MAKE) --no-print-directory check-fanout-tile CHECKS_TILE_DB=$(TILE)/6_final.odb > $(HANDOFF)/agu_tile/register_fanout.txt
+	-$(MAKE) --no-print-directory check-fanout-top CHECKS_TOP_DB=$(TOP)/6_final.odb > $(HANDOFF)/agu_top/register_fanout.txt
 
 # whole sign-off runs, the tile's first, since the top reads its result
 signoff-tile: $(TILE)/6_final.gds $(TILE_VIEWS) $(TILE)/final.png

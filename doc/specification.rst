@@ -312,11 +312,26 @@ The descriptor macros and the decode sit at the centre, so the broadcast
 reaches both end tiles over the same distance.
 
 One core clock tree, rooted at the north centre, serves the top's registers
-and all tiles. The tiles are timed at the top from their own Liberty and
-balanced to the top's registers through the insertion delay that the Liberty
-gives. The SRAM clock pins are taken off the net before the tree is built and
-then joined to the nearest leaf of the register tree, so each SRAM is clocked
-with the flops that launch its inputs.
+and clock gates. The tiles' and SRAMs' clock pins are taken off the net before
+the tree is built, because the tree builder would otherwise delay every
+register of the top to the tiles' internal flops and leave the clock gates
+hundreds of picoseconds ahead of the flops that time their enables. The tiles
+are then fed by a branch of their own from the clock port: one buffer above
+the centre of the row drives one buffer for each half row, which drives its
+four tiles. The branch arrives about one tile insertion delay (230 ps at SS)
+ahead of the register leaves, so the tiles' flops are clocked with the top's.
+Each SRAM is joined to the ungated register leaf whose arrival, plus the wire
+to the macro, is nearest to the mean clock arrival of the flops that launch
+its inputs, which keeps its 50 ps hold requirement from adding buffers at
+every input.
+
+Clock gates with a wide fanout are split by location. Each skid entry has one
+pair of gates for each tile's lanes, so that no gated tree spans more than
+one tile's width of the band.
+
+The channels between tiles hold no cells. They are kept for the nets that
+pass between the tiles, and the placer would otherwise fill the centre channel
+with the descriptor-write flops, whose input nets then crowd the south strip.
 
 No register drives more than 24 sinks at either level. After global placement
 each register with more sinks is cloned, the sinks are split into groups of at
@@ -359,20 +374,20 @@ points. The core then needs 3,955 um2, and the floorplan makes the tile
 Top
 ~~~
 
-The top's own logic synthesized to 24,475 cells (3,936 um2) against the
+The top's own logic synthesizes to 24,774 cells (3,986 um2) against the
 planned 17,000, mostly the band's wave registers: the collection register
-(1,632 bits), the two skid entries (1,705 bits each) and the queue's write
+(1,632 bits), the two skid entries (1,737 bits each) and the queue's write
 buffer, prefetch and output register (4 x 343 bits). The core is sized for
 52% utilization counting the top's cells with 45% growth (port buffers and
 repair 9%, taps 7%, scan flops 17%, hold buffers at the macro inputs 7%, clock
-tree 3%), the six macros (6,947 um2) and the eight tiles (32,801 um2), which
-needs 87,412 um2. With the height set by the south strip (4.05 um), the tile
-row (56.16 um), the bus channel and the queue macros (46.8 um), the die is
-691.2 x 127.2 um, 5.4:1.
+tree 3%), the six macros (6,947 um2) and the eight tiles (34,147 um2), which
+needs 90,141 um2. With the height set by the south strip (4.05 um), the tile
+row (57.78 um), the bus channel and the queue macros (46.8 um), the die is
+701.568 x 129.330 um, 5.4:1.
 
 The tile row is centred with 6.05 um channels between tiles. Spreading the
-extra width over the channels would make them 11.9 um, above the 10 um limit,
-so it is left at the ends of the row.
+extra width over the channels would make them above the 10 um limit, so it is
+left at the ends of the row (33.7 um at each end).
 
 Bus channel
 ~~~~~~~~~~~
@@ -427,5 +442,8 @@ Instruction fields enter the tile on its south edge    They come from the operan
                                                        lane fields do.
 Swizzled product as (index with its low bits           Equal to (index / is) x stride x is, and saves a shifter and an
 cleared) x stride                                      adder in the tile's last stage.
-Tile 73.0 x 56.2 um, die 691.2 x 127.2 um              Derived from the measured synthesis areas, as the plan asks.
+Tile 73.872 x 57.780 um, die 701.568 x 129.330 um      Derived from the measured synthesis areas, as the plan asks.
+Tiles clocked by a branch of their own from the        The tree builder balanced the tiles through their Liberty
+clock port, SRAMs hung on a register leaf              insertion delay by delaying every register of the top to
+                                                       685 ps and left the clock gates 370 ps ahead of their enables.
 =====================================================  =================================================================

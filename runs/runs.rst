@@ -17,10 +17,14 @@ R04    agu_tile    sign-off         0 (+20)   0         8.6 (FF)   0         0  
 R05    agu_top     placement        0 (+103)  0         7.9        n/a       n/a    5,000
 R05    agu_top     global route     -208.3    -4,233.5  8.3        0         n/a    5,000
 R06    agu_tile    sign-off         0 (+23)   0         6.1 (FF)   0         0      2,339
+R07    agu_top     placement        0 (+102)  0         7.9        n/a       n/a    5,227
+R07    agu_top     global route     -418.8    -35,051   8.2        99        n/a    5,227
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
 GHz, R03 top placed at 1.0 GHz, R04 tile routed and signed off, R05 top with
-scan chains on the routed tile's views, R06 tile with register clones. The
+scan chains on the routed tile's views, R06 tile with register clones, R07
+top clock tree, congestion and the run-line select (the last of its four
+placements). The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the
 regional attempts of R05 that were stopped have no row.
