@@ -30,7 +30,7 @@ runs' in the previous cycle. Placement then read +101.6 ps.
 Clock tree
 ----------
 
-The first tree, built with the tiles and SRAMs on the net, put the tiles and
+The first tree (first placement), built with the tiles and SRAMs on the net, put the tiles and
 the 30 clock gates on one macro tree and delayed every register of the top to
 match the tiles' Liberty insertion delay (66 delay buffers)::
 
@@ -58,21 +58,21 @@ Congestion under the centre tiles
 =====================================  ========  ===================================
 placement                              overflow  hot spot
 =====================================  ========  ===================================
-R07, pins placed by the pin placer     455       centre channel and south strip
-R08, no rows in the channels           4,559     south strip beside the channel
-R09, south-centre pins spread evenly   99        south strip west of the channel
+second, pins from the pin placer       455       centre channel and south strip
+third, no rows in the channels         4,559     south strip beside the channel
+fourth, south-centre pins spread       99        south strip west of the channel
 =====================================  ========  ===================================
 
-In R07 the pin placer had packed the 195 instruction and descriptor-write
+In the second placement the pin placer had packed the 195 instruction and descriptor-write
 pins into 22 um under the channel between the centre tiles, and the placer
 filled that channel with the 128 descriptor-write flops. Removing the rows
-there (R08) pushed the flops into the south strip, which made it worse. The
-pins are now spread evenly over both centre tiles on free M5 tracks (R09).
+there (third) pushed the flops into the south strip, which made it worse. The
+pins are now spread evenly over both centre tiles on free M5 tracks (fourth).
 The 99 left are the instruction fields (``operand_soffset``, ``operand_imm``)
 that the shared operand registers broadcast along the south strip to all
 eight tiles.
 
-R09 after global routing in the place stage::
+The fourth placement after global routing in the place stage::
 
     setup wns 101.6 ps, tns 0.0 ps, hold worst 7.9 ps (placement parasitics)
     after global route: setup wns -418.8 ps, tns -35051.3 ps
@@ -80,7 +80,7 @@ R09 after global routing in the place stage::
 Not settled here
 ----------------
 
-Hold repair at the clock-tree stage of R09 found 7,756 endpoints: 2,080
+Hold repair at the clock-tree stage of the fourth placement found 7,756 endpoints: 2,080
 operand registers behind input ports whose minimum delay is 0 from the mean
 clock arrival, about 1,900 scan paths between flops of different gated trees
 (up to 100 ps of skew at SS), and the SRAM inputs with their 50 ps hold. At
