@@ -216,9 +216,10 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-# the repair stops with RSZ-0060 when its buffer allowance runs out; what it
+# the repair stops with RSZ-0060 when its buffer allowance (a fifth of the
+# instances) runs out, since more buffers no longer fit the south strip; what it
 # leaves is reported below and judged at sign-off
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 40} message]} {
+if {[catch {repair_timing -hold -hold_margin 10} message]} {
     puts "hold repair stopped: $message"
 }
 detailed_placement
