@@ -16,13 +16,14 @@ forbid_cells
 unset_dont_use [get_lib_cells */SDFH*]
 
 # global route on M2 to M7
-# The instruction fields' broadcast along the south strip leaves about a
-# hundred overflowed cells after 20 rip-up rounds, each of which takes close
-# to a minute here, so the route goes on with them and detailed routing
-# resolves them or reports them.
+# The instruction fields' broadcast along the south strip and the hold buffers
+# at the operand inputs overflow the strip whatever the rip-up: 30 rounds of
+# about a minute each, then 30 more with the clock rules dropped, left it
+# there. The route goes on after five rounds, and detailed routing resolves
+# the rest or reports it.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 5 \
     -congestion_report_file [file join $reports_dir route_congestion.rpt] -verbose
 
 # repair on global-route parasitics, with the moved cells routed again
@@ -35,7 +36,9 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > [file join $reports_dir route_global_paths.txt]
 repair_design -slew_margin 25 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# the worst fifth of the failing endpoints, since a full pass over a
+# congested strip would not end within the run
+repair_timing -setup -setup_margin 10 -repair_tns 20
 unset_case_analysis [get_ports scan_en]
 # the repair stops with RSZ-0060 when its buffer allowance (a fifth of the
 # instances) runs out, since more buffers no longer fit the south strip; what it
@@ -45,7 +48,7 @@ if {[catch {repair_timing -hold -hold_margin 10} message]} {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $reports_dir route_congestion_repair.rpt]
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [file join $reports_dir route_congestion_repair.rpt]
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -65,7 +68,8 @@ filler_placement $fill
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc [file join $reports_dir route_drc.rpt] -droute_end_iter 64 -verbose 1
+# twenty rounds bound the run where the strip stays congested
+detailed_route -output_drc [file join $reports_dir route_drc.rpt] -droute_end_iter 20 -verbose 1
 
 # the kit has no antenna rules, so this only confirms it
 check_antennas -report_file [file join $reports_dir route_antennas.rpt]
