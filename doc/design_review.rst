@@ -96,8 +96,10 @@ the test or run that covers it. Test names are runs of the top testbench
      - medium
      - 0.5% in the tile and 2.5% in the top, judged from bump feed points on
        M9 at a 50 um pitch.
-     - the tile's sign-off run (0.14% at 8.89 mW, run record R04); the
-       top's IR check with bump sources is not run yet
+     - the tile's sign-off run (0.165% at 9.44 mW, run record R06); the
+       top's feed points are in its sign-off configuration, written from its
+       grid by ``scripts/bump_sources.tcl``; the top's IR check waits for a
+       routed database (R08), and the placed estimate read 0.96% (R07)
    * - DR-9
      - ``dw_ready`` and ``op_ready`` stay high during the core reset (the
        write register is empty), so a descriptor write offered then is taken
@@ -117,7 +119,9 @@ the test or run that covers it. Test names are runs of the top testbench
      - Each tile instance is loaded at the top with the power of the tile's
        own sign-off run at its M6 pins; a tile with zero power fails the top's
        run.
-     - not built yet: the top's IR analysis is part of the first full pass
+     - the sign-off command loads each copy of a hardened block with its
+       own run's power, so no check of the project's own is built; the top's
+       IR run waits for a routed database (R08)
    * - DR-11
      - Nothing says who requests the second line of a straddling element, so
        the L1 may wait for a second transfer that never comes, or never fetch

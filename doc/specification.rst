@@ -337,7 +337,7 @@ No register drives more than 24 sinks at either level. After global placement
 each register with more sinks is cloned, the sinks are split into groups of at
 most 23 by location (the scan chain adds one), and each clone is placed at the
 centre of its group. At the top this clones the skid buffer's ``full`` flag
-(3,418 sinks, 148 clones) and the queue's ``prefetch_head`` and
+(3,481 sinks, 151 clones) and the queue's ``prefetch_head`` and
 ``fetch_bank`` (about 690 sinks each).
 
 Power grid
@@ -388,6 +388,23 @@ row (57.78 um), the bus channel and the queue macros (46.8 um), the die is
 The tile row is centred with 6.05 um channels between tiles. Spreading the
 extra width over the channels would make them above the 10 um limit, so it is
 left at the ends of the row (33.7 um at each end).
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the revision that gave run records R06 to R08. The
+outlines follow from the utilization figures above:
+
+=========  ===========================  ===========  ==============================
+level      die                          area         utilization
+=========  ===========================  ===========  ==============================
+tile       73.872 x 57.780 um           4,268 um2    58.6% routed (R06), limit 60%
+top        701.568 x 129.330 um         90,734 um2   51.3% placed (R07), limit 52%
+=========  ===========================  ===========  ==============================
+
+The top's south strip (4.05 um) is the one dimension still open: the operand
+inputs' hold buffers and the instruction-field broadcast overflow it after
+the clock tree (R08), and a taller strip would change the top's height.
 
 Bus channel
 ~~~~~~~~~~~

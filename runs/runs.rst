@@ -19,12 +19,15 @@ R05    agu_top     global route     -208.3    -4,233.5  8.3        0         n/a
 R06    agu_tile    sign-off         0 (+23)   0         6.1 (FF)   0         0      2,339
 R07    agu_top     placement        0 (+102)  0         7.9        n/a       n/a    5,227
 R07    agu_top     global route     -418.8    -35,051   8.2        99        n/a    5,227
+R08    agu_top     clock tree       -13.9     n/a       -124.1     n/a       n/a    n/a
+R08    agu_top     global route     -293.0    -104,831  n/a        12,360    n/a    n/a
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
 GHz, R03 top placed at 1.0 GHz, R04 tile routed and signed off, R05 top with
 scan chains on the routed tile's views, R06 tile with register clones, R07
 top clock tree, congestion and the run-line select (the last of its four
-placements). The
+placements), R08 top clock tree, global route and a sign-off run without
+routing. The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the
 regional attempts of R05 that were stopped have no row.
