@@ -320,10 +320,12 @@ are then fed by a branch of their own from the clock port: one buffer above
 the centre of the row drives one buffer for each half row, which drives its
 four tiles. The branch arrives about one tile insertion delay (230 ps at SS)
 ahead of the register leaves, so the tiles' flops are clocked with the top's.
-Each SRAM is joined to the ungated register leaf whose arrival, plus the wire
-to the macro, is nearest to the mean clock arrival of the flops that launch
-its inputs, which keeps its 50 ps hold requirement from adding buffers at
-every input.
+Each SRAM is clocked by a buffer placed at its clock pin, which is fed from
+the net of the register tree, at any level, whose arrival plus the wire and
+the buffer is nearest to 40 ps ahead of the registers' mean arrival at SS.
+The lead covers the SRAMs' 50 ps hold requirement without buffers at their
+inputs and gives the descriptor macros' outputs, which start the top's
+longest path, more of the cycle.
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
@@ -381,30 +383,34 @@ buffer, prefetch and output register (4 x 343 bits). The core is sized for
 52% utilization counting the top's cells with 45% growth (port buffers and
 repair 9%, taps 7%, scan flops 17%, hold buffers at the macro inputs 7%, clock
 tree 3%), the six macros (6,947 um2) and the eight tiles (34,147 um2), which
-needs 90,141 um2. With the height set by the south strip (4.05 um), the tile
+needs 90,141 um2. With the height set by the south strip (8.37 um), the tile
 row (57.78 um), the bus channel and the queue macros (46.8 um), the die is
-701.568 x 129.330 um, 5.4:1.
+678.240 x 133.650 um, 5.1:1.
+
+The south strip holds the 2,080 operand registers with their inverters and
+port buffers (about 1,100 um2), the hold buffers at the operand inputs and the
+instruction fields' broadcast to all eight tiles. The tile's shape was planned
+with a 4.05 um strip. At that height the strip held 1,544 um2 of cells after
+the clock tree in 2,837 um2, and global routing overflowed by 12,360 there
+(R08). At 8.37 um the same cells fill about a quarter of the rows and the
+broadcast has twice the horizontal tracks. The tile was not changed.
 
 The tile row is centred with 6.05 um channels between tiles. Spreading the
 extra width over the channels would make them above the 10 um limit, so it is
-left at the ends of the row (33.7 um at each end).
+left at the ends of the row (22.0 um at each end).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the revision that gave run records R06 to R08. The
+The RTL is frozen at the revision that gave run records R06 to R09. The
 outlines follow from the utilization figures above:
 
 =========  ===========================  ===========  ==============================
 level      die                          area         utilization
 =========  ===========================  ===========  ==============================
 tile       73.872 x 57.780 um           4,268 um2    58.6% routed (R06), limit 60%
-top        701.568 x 129.330 um         90,734 um2   51.3% placed (R07), limit 52%
+top        678.240 x 133.650 um         90,647 um2   51.4% placed (R09), limit 52%
 =========  ===========================  ===========  ==============================
-
-The top's south strip (4.05 um) is the one dimension still open: the operand
-inputs' hold buffers and the instruction-field broadcast overflow it after
-the clock tree (R08), and a taller strip would change the top's height.
 
 Bus channel
 ~~~~~~~~~~~
@@ -459,8 +465,9 @@ Instruction fields enter the tile on its south edge    They come from the operan
                                                        lane fields do.
 Swizzled product as (index with its low bits           Equal to (index / is) x stride x is, and saves a shifter and an
 cleared) x stride                                      adder in the tile's last stage.
-Tile 73.872 x 57.780 um, die 701.568 x 129.330 um      Derived from the measured synthesis areas, as the plan asks.
+Tile 73.872 x 57.780 um, die 678.240 x 133.650 um      Derived from the measured synthesis areas, as the plan asks, with
+                                                       a south strip tall enough for the operand inputs' hold buffers.
 Tiles clocked by a branch of their own from the        The tree builder balanced the tiles through their Liberty
-clock port, SRAMs hung on a register leaf              insertion delay by delaying every register of the top to
-                                                       685 ps and left the clock gates 370 ps ahead of their enables.
+clock port, SRAMs clocked 40 ps ahead by a buffer      insertion delay by delaying every register of the top to
+at the pin                                             685 ps and left the clock gates 370 ps ahead of their enables.
 =====================================================  =================================================================

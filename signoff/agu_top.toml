@@ -37,6 +37,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched after placement"
 
+[[retimed]]
+registers = ["u_band.u_coalescer.remaining_start"]
+reason = "synthesis drops bit 0, which is always zero, and merges bit 1 with remaining[1], so the vector is matched by its behaviour and not guessed as a recoded state register"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_enable"]

@@ -55,32 +55,27 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
 
-# leaf nets of a root net's tree, through the tree's buffers but not its gates,
-# as {net x y} with the location of the leaf buffer. a leaf drives registers
-# alone, so the tree's delay chains are passed.
-proc leaf_nets {net} {
-    set leaves {}
-    set registers 0
-    set others 0
+# nets of a root net's tree, through the tree's buffers but not its gates, as
+# {net x y arrival} with the location of the net's driver
+proc tree_nets {net} {
+    set nets {}
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        lappend nets [list $net {*}[centre_of $inst] [get_property $pin arrival_max_rise]]
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential]} {
-            incr registers
-            continue
-        }
-        incr others
-        if {[string match BUF* [$master getName]] && ![$master isBlock]} {
+        if {[$master isSequential] || [$master isBlock]} continue
+        if {[string match BUF* [$master getName]]} {
             set output [output_net $inst]
-            if {$output ne "NULL"} { lappend leaves {*}[leaf_nets $output] }
+            if {$output ne "NULL"} { lappend nets {*}[tree_nets $output] }
         }
     }
-    if {$registers && !$others} {
-        set driver [driver_of $net]
-        if {$driver ne "NULL"} { lappend leaves [list $net {*}[centre_of [$driver getInst]]] }
-    }
-    return $leaves
+    return $nets
 }
 
 proc output_net {inst} {
@@ -90,64 +85,67 @@ proc output_net {inst} {
     return NULL
 }
 
-# each SRAM on the register leaf that clocks it with the flops launching its
-# inputs. The nearest leaf clocked one queue macro 160 ps after its write
-# buffer, and the macro's 50 ps hold then asked for five buffers at each of
-# its inputs. Among the leaves within 40 um of the macro's clock pin, the one
-# whose arrival is nearest to the mean clock arrival of the macro's input
-# flops is taken. Farther leaves were tried and gave long unbuffered clock
-# wires.
+# each SRAM clocked ahead of the registers, by a buffer at its clock pin
+# The SRAMs' inputs need 50 ps of hold, and the descriptor macros' outputs
+# start the longest path of the top, through the decode to the tiles at both
+# ends of the row. Both gain when the macros are clocked before the registers.
+# A macro hung on a register leaf 37 to 46 um away was clocked about 875 ps
+# late once that wire was routed (run record R08), and five hold buffers stood
+# at each of its inputs. Each macro now gets a buffer at its clock pin, fed by
+# the net of the register tree, at any level, whose arrival plus the wire to
+# the pin and the buffer is nearest to 40 ps before the registers' mean
+# arrival at the slow corner. The wire is counted at 0.3 ps a micron, about
+# what an M5 clock wire of that length gives, and drivers more than 120 um
+# away are not taken. The outer queue macros have no tree net within 50 um.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
 set_case_analysis 0 [get_ports scan_en]
+source /opt/signoff/sdc.tcl
 
-proc arrival {pin} {
-    get_property $pin arrival_max_rise
-}
+set ram_lead 40.0
+set ram_buffer_delay 25.0
+set ram_reach 120.0
+set ram_wire_delay 0.3
+set register_mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
+set target [expr {$register_mean - $ram_lead - $ram_buffer_delay}]
 
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set report [open [file join $reports_dir cts.txt] w]
+puts $report [format "register mean arrival %.1f ps at SS; SRAM taps aimed at %.1f ps" $register_mean $target]
+set candidates [tree_nets [[$block findBTerm clk] getNet]]
+set ram_buffers {}
 foreach ram $rams {
-    lassign $ram pin root
+    lassign $ram pin old_net
     set ram_name [[$pin getInst] getName]
     lassign [centre_of $pin] x y
-
-    set launches {}
-    foreach cell [get_fanin -flat -only_cells -startpoints_only -to [get_pins $ram_name/* -filter "direction == input"]] {
-        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-        if {[llength $clock_pin]} { lappend launches [arrival $clock_pin] }
-    }
-    if {![llength $launches]} { error "no input flops found for $ram_name" }
-    set target [expr {[tcl::mathop::+ {*}$launches] / [llength $launches]}]
-
     set best ""
-    set nearest ""
-    foreach leaf [leaf_nets $root] {
-        lassign $leaf net leaf_x leaf_y
-        set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-        if {$distance > 40.0} continue
-        set driver [driver_of $net]
-        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-        set cost [expr {abs([arrival $driver_pin] - $target)}]
+    foreach candidate $candidates {
+        lassign $candidate net net_x net_y net_arrival
+        set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
+        if {$distance > $ram_reach} continue
+        set cost [expr {abs($net_arrival + $ram_wire_delay * $distance - $target)}]
         if {$best eq "" || $cost < $best_cost} {
             set best $net
             set best_cost $cost
             set best_distance $distance
+            set best_arrival $net_arrival
         }
     }
-    if {$best eq ""} {
-        set best $nearest
-        set best_distance $nearest_distance
-    }
-    if {$best eq ""} { error "no register leaf on [$root getName] for $ram_name" }
-    $pin connect $best
-    puts $report [format "%s clk on %s, %.1f um from its buffer, input flops clocked at %.1f ps" \
-        $ram_name [$best getName] $best_distance $target]
+    if {$best eq ""} { error "no clock tree net within $ram_reach um of $ram_name" }
+    set name ram_clock_[llength $ram_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend ram_buffers $buffer
+    puts $report [format "%s clk by %s on %s, its driver %.1f um away at %.1f ps" \
+        $ram_name $name [$best getName] $best_distance $best_arrival]
 }
 close $report
 unset_case_analysis [get_ports scan_en]
@@ -216,12 +214,15 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-# the repair stops with RSZ-0060 when its buffer allowance (a fifth of the
-# instances) runs out, since more buffers no longer fit the south strip; what it
-# leaves is reported below and judged at sign-off
-if {[catch {repair_timing -hold -hold_margin 10} message]} {
+# hold repair may use the kit's delay buffers, which the flow otherwise
+# keeps out with the weak cells. HB4xp67 gives about 35 ps at FF in 0.10 um2,
+# where BUFx2 gives 13 ps in 0.07 um2, and the strip then holds the repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# a stop at the allowance (RSZ-0060) leaves the rest to sign-off, which reports it
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"
 }
+forbid_cells
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -1,4 +1,5 @@
 source flow/common/flow.tcl
+source flow/agu_top/strip.tcl
 
 read_kit_lefs
 read_lef [file join $platform_dir lef fakeram7_128x64.lef]
@@ -59,7 +60,7 @@ set block_grid_y 2.16
 # height: south strip, tile row, bus channel, queue macros
 set margin_x $block_grid_x
 set margin_y $row_height
-set tile_bottom [snap_up [expr {$margin_y + $south_strip}] $block_grid_y]
+set tile_bottom [snap_up [expr {$margin_y + $top_south_strip}] $block_grid_y]
 set macro_bottom [snap_up [expr {$tile_bottom + $tile_height + $bus_channel}] $block_grid_y]
 set core_top [snap_up [expr {$macro_bottom + $queue_height}] $row_height]
 set core_height [expr {$core_top - $margin_y}]

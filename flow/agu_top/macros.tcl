@@ -1,4 +1,5 @@
 source flow/common/flow.tcl
+source flow/agu_top/strip.tcl
 
 read_stage floorplan
 
@@ -71,7 +72,7 @@ set tile_height [height_of [lindex $tiles 0]]
 set tile_pitch [snap [expr {$tile_width + $tile_channel}] $block_grid_x up]
 set row_width [expr {$tile_count * $tile_pitch - ($tile_pitch - $tile_width)}]
 set row_west [snap [expr {$centre - $row_width / 2}] $block_grid_x near]
-set tile_bottom [snap [expr {$core_y0 + $south_strip}] $block_grid_y up]
+set tile_bottom [snap [expr {$core_y0 + $top_south_strip}] $block_grid_y up]
 foreach tile $tiles {
     regexp {(\d+)$} [$tile getName] match index
     place $tile [expr {$row_west + $index * $tile_pitch}] $tile_bottom R0

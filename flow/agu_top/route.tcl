@@ -36,16 +36,18 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
     > [file join $reports_dir route_global_paths.txt]
 repair_design -slew_margin 25 -cap_margin 20
-# the worst fifth of the failing endpoints, since a full pass over a
-# congested strip would not end within the run
-repair_timing -setup -setup_margin 10 -repair_tns 20
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-# the repair stops with RSZ-0060 when its buffer allowance (a fifth of the
-# instances) runs out, since more buffers no longer fit the south strip; what it
-# leaves is reported below and judged at sign-off
-if {[catch {repair_timing -hold -hold_margin 10} message]} {
+# hold repair may use the kit's delay buffers, which the flow otherwise
+# keeps out with the weak cells. HB4xp67 gives about 35 ps at FF in 0.10 um2,
+# where BUFx2 gives 13 ps in 0.07 um2, and the strip then holds the repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# a stop at the allowance (RSZ-0060) leaves the rest to sign-off, which reports it
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
     puts "hold repair stopped: $message"
 }
+forbid_cells
+unset_dont_use [get_lib_cells */SDFH*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [file join $reports_dir route_congestion_repair.rpt]

@@ -36,8 +36,8 @@ $(TOP)/$(1).odb: $(TOP)/$(1).sha
 	$$(call openroad_stage,agu_top,$(1),TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB))
 endef
 
-$(eval $(call top_stage,floorplan,synth.v,$(TOP_TILE_LEF)))
-$(eval $(call top_stage,macros,floorplan.odb,))
+$(eval $(call top_stage,floorplan,synth.v,$(TOP_TILE_LEF) flow/agu_top/strip.tcl))
+$(eval $(call top_stage,macros,floorplan.odb,flow/agu_top/strip.tcl))
 $(eval $(call top_stage,pins,macros.odb,))
 $(eval $(call top_stage,pdn,pins.odb,))
 $(eval $(call top_stage,scan,pdn.odb,))
@@ -46,7 +46,15 @@ $(eval $(call top_stage,clone,gplace.odb,$(TOP_SDC) $(TOP_TILE_LIB) flow/common/
 $(eval $(call top_stage,stitch,clone.odb,))
 $(eval $(call top_stage,place,stitch.odb,$(TOP_SDC) constraints/agu_top_shift.sdc $(TOP_TILE_LIB)))
 $(eval $(call top_stage,cts,place.odb,$(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
-$(eval $(call top_stage,route,cts.odb,$(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+
+# routing runs on eight threads, fixed so that the result repeats
+TOP_ROUTE_CORES := 8
+
+$(TOP)/route.sha: $(TOP)/cts.odb FORCE
+	$(call content_stamp,$@,$(TOP)/cts.odb flow/agu_top/route.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+
+$(TOP)/route.odb: $(TOP)/route.sha
+	$(call openroad_stage,agu_top,route,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES))
 
 # the final database, with its DEF and netlist, under the names that sign-off reads
 $(TOP)/final.sha: $(TOP)/route.odb FORCE
