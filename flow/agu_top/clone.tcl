@@ -11,6 +11,68 @@ forbid_cells
 
 source flow/common/clone.tcl
 
+# next-state trees of the cloned registers
+# A register and its clones share one next-state net. Left to the placer's
+# repair, the 152 D pins of the skid buffer's full flag were strung along the
+# band as a line of buffers, 490 ps from its first to its last load at global
+# route. Each such net now gets a tree by location: the D pins are cut into
+# clusters of at most 12, each cluster gets a buffer at its centroid, and the
+# buffers are clustered again until the driver sees at most 12 of them.
+set tree_fanout 12
+set tree_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+proc clusters {loads count} {
+    if {$count <= 1} { return [list $loads] }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $loads]
+    set low [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $low / $count}]
+    concat [clusters [lrange $sorted 0 [expr {$cut - 1}]] $low] [clusters [lrange $sorted $cut end] [expr {$count - $low}]]
+}
+
+set tree_buffers 0
+foreach entry $wide_registers {
+    set register [lindex $entry 0]
+    set name [$register getName]
+    set pins [list [$register findITerm D]]
+    for {set index 1} {[set clone [$block findInst ${name}_clone$index]] ne "NULL"} {incr index} {
+        lappend pins [$clone findITerm D]
+    }
+    if {[llength $pins] <= $tree_fanout} continue
+    set root [[lindex $pins 0] getNet]
+    set loads [lmap pin $pins { list {*}[centre $pin] $pin }]
+    set level 0
+    while {[llength $loads] > $tree_fanout} {
+        set next {}
+        set index 0
+        foreach cluster [clusters $loads [expr {([llength $loads] + $tree_fanout - 1) / $tree_fanout}]] {
+            set buffer_name ${name}_next_${level}_$index
+            set buffer [odb::dbInst_create $block $tree_master $buffer_name]
+            set output [odb::dbNet_create $block ${buffer_name}_net]
+            foreach load $cluster {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm Y] connect $output
+            set location [list [expr {[tcl::mathop::+ {*}[lmap load $cluster { lindex $load 0 }]] / [llength $cluster]}] \
+                [expr {[tcl::mathop::+ {*}[lmap load $cluster { lindex $load 1 }]] / [llength $cluster]}]]
+            place_at $buffer $location
+            lappend next [list {*}$location [$buffer findITerm A]]
+            incr index
+            incr tree_buffers
+        }
+        set loads $next
+        incr level
+    }
+}
+set report [open [file join $reports_dir clones.txt] a]
+line "$tree_buffers buffers in the next-state trees of the cloned registers"
+close $report
+
 # legal rows
 global_connect
 detailed_placement

@@ -50,10 +50,13 @@ foreach inst [$block getInsts] {
 }
 
 # tree of lvt buffers for the top's registers and clock gates
+# The root nets get no double spacing. Global routing took it off them one at
+# a time in the bus channel, each time with five more rip-up rounds, and spent
+# half an hour on 18 of the 50 root nets.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # nets of a root net's tree, through the tree's buffers but not its gates, as
 # {net x y arrival} with the location of the net's driver
@@ -195,6 +198,46 @@ foreach side {west east} {
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# tile branch delayed to the registers' mean
+# Fed straight from the port, the tiles' clock pins were reached at 190 ps at
+# SS while the top's registers averaged 505 ps, so the tiles' flops ran 85 ps
+# ahead of the top's. Buffers go in ahead of the spine, one at a time, until
+# the pins are reached within half a buffer of the mean less the tiles'
+# insertion delay.
+set tile_insertion 230.0
+set spine_buffer [$block findInst tile_clock_spine]
+set tile_pin_names [lmap pin $tile_pins { set inst [[lindex $pin 0] getInst]; list [$inst getName]/clk }]
+proc tile_arrival {} {
+    global tile_pin_names
+    set times [lmap name $tile_pin_names { get_property [get_pins $name] arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+set delay_buffers 0
+while {1} {
+    estimate_parasitics -placement
+    set target [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow] - $tile_insertion}]
+    set arrival [tile_arrival]
+    if {$delay_buffers > 0} { set step [expr {($arrival - $previous_arrival)}] } else { set step 25.0 }
+    if {$arrival >= $target - $step / 2 || $delay_buffers >= 12} break
+    set previous_arrival $arrival
+    set input [[$spine_buffer findITerm A] getNet]
+    set name tile_clock_delay_$delay_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$spine_buffer findITerm A] disconnect
+    [$spine_buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$spine_buffer getLocation]
+    $buffer setPlacementStatus PLACED
+    incr delay_buffers
+}
+detailed_placement
+set report [open [file join $reports_dir cts.txt] a]
+puts $report [format "tile clock pins at %.1f ps at SS, aimed at %.1f ps, after %d delay buffers" $arrival $target $delay_buffers]
+close $report
 write_db [file join $build_dir cts_tree.odb]
 
 # port budgets now count from the mean arrival at the registers

@@ -42,6 +42,17 @@ proc clock_port {inst} {
     error "no clock port found for [$inst getName]"
 }
 
+# the clock gate that drives a flop, or the root
+proc gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && ![string match *BTerm* $driver]} {
+        set source [$driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} { return [$source getName] }
+    }
+    return root
+}
+
 # scan enable tree
 # repair_design strings the 9,000 scan enable loads into one line of buffers,
 # about 6 ns long to its far end, so the tree is built here by location. The
@@ -165,7 +176,21 @@ dict for {domain chains} $chains_of {
     foreach chain $chains {
         set share [lsearch $chains $chain]
         set group [lrange $members [expr {$total * $share / $count}] [expr {$total * ($share + 1) / $count - 1}]]
-        set order [column_order $group]
+
+        # flops of one clock gate stay together, the gates' groups from east
+        # to west. Chained in columns across gates, neighbours sat on gated
+        # trees up to 100 ps apart, and about 1,900 scan inputs needed hold
+        # buffers, most of them in the bus channel.
+        set by_gate {}
+        foreach unit $group { dict lappend by_gate [gate_of [lindex $unit 2]] $unit }
+        set gates {}
+        dict for {gate gate_units} $by_gate {
+            lappend gates [list [expr {[tcl::mathop::+ {*}[lmap unit $gate_units { lindex $unit 0 }]] / [llength $gate_units]}] $gate]
+        }
+        set order {}
+        foreach entry [lsort -real -decreasing -index 0 $gates] {
+            lappend order {*}[column_order [dict get $by_gate [lindex $entry 1]]]
+        }
 
         # the head: the east end tile's output, or scan_in where the RTL ties
         # scan_out, without the buffers that placement put on the way to the port
@@ -203,8 +228,8 @@ dict for {domain chains} $chains_of {
         set last [lindex $order end]
         lassign [centre_of [$last findITerm QN]] x y
         set pin [$scan_out getBBox]
-        puts $report [format "chain %d (%s): %d flops after %s, ending on %s at %.1f, %.1f um, %.1f um from scan_out\[%d\]" \
-            $chain $domain [llength $order] $head [$last getName] $x $y \
+        puts $report [format "chain %d (%s): %d flops in %d clock gate groups after %s, ending on %s at %.1f, %.1f um, %.1f um from scan_out\[%d\]" \
+            $chain $domain [llength $order] [llength $gates] $head [$last getName] $x $y \
             [expr {abs($x - [$pin xMin] / double($dbu)) + abs($y - [$pin yMin] / double($dbu))}] $chain]
     }
 }
