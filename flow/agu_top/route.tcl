@@ -16,14 +16,13 @@ forbid_cells
 unset_dont_use [get_lib_cells */SDFH*]
 
 # global route on M2 to M7
-# The instruction fields' broadcast along the south strip and the hold buffers
-# at the operand inputs overflow the strip whatever the rip-up: 30 rounds of
-# about a minute each, then 30 more with the clock rules dropped, left it
-# there. The route goes on after five rounds, and detailed routing resolves
-# the rest or reports it.
+# What overflows is at the centre of the macro row, where the queue and
+# descriptor macros' pins meet the decode, and in the bus channel below. Five
+# rip-up rounds left 2,789 there, many more rounds 1,567. The route goes on
+# after thirty, and detailed routing resolves the rest or reports it.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
-global_route -allow_congestion -congestion_iterations 5 \
+global_route -allow_congestion -congestion_iterations 30 \
     -congestion_report_file [file join $reports_dir route_congestion.rpt] -verbose
 
 # repair on global-route parasitics, with the moved cells routed again

@@ -1,4 +1,4 @@
-.PHONY: clean-top cts-top route-top final-top gds-top views-top picture-top
+.PHONY: clean-top cts-top route-top eco-top final-top gds-top views-top picture-top
 
 # views of the hardened tile
 TOP_TILE_LEF ?= $(TILE)/views/agu_tile.lef
@@ -56,9 +56,16 @@ $(TOP)/route.sha: $(TOP)/cts.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call openroad_stage,agu_top,route,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES))
 
+# repair on extracted parasitics, with the touched nets routed again
+$(TOP)/eco.sha: $(TOP)/route.odb FORCE
+	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/eco.tcl flow/agu_top/eco_extract.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+
+$(TOP)/eco.odb: $(TOP)/eco.sha
+	$(call openroad_stage,agu_top,eco,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
+
 # the final database, with its DEF and netlist, under the names that sign-off reads
-$(TOP)/final.sha: $(TOP)/route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/final.tcl flow/common/flow.tcl)
+$(TOP)/final.sha: $(TOP)/eco.odb FORCE
+	$(call content_stamp,$@,$(TOP)/eco.odb flow/agu_top/final.tcl flow/common/flow.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha
 	$(call openroad_stage,agu_top,final)
@@ -100,6 +107,7 @@ $(TOP)/views/agu_top_%.lib: $(TOP)/views/views.sha
 place-top: $(TOP)/place.png
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
