@@ -249,7 +249,9 @@ so the data invert at every stage. Every clock gate takes ``scan_en`` on its
 test enable, so every register shifts in the ``shift`` mode.
 
 Each synchronizer lies on its chain as an ordered segment, first stage then
-second, and no chain ends on a first stage.
+second, and no chain ends on a first stage. At the top, a chain takes the
+flops of one clock gate after another, each group by location, so that
+neighbouring flops share a gated tree and the shift needs few hold buffers.
 
 Verification
 ------------
@@ -340,7 +342,9 @@ each register with more sinks is cloned, the sinks are split into groups of at
 most 23 by location (the scan chain adds one), and each clone is placed at the
 centre of its group. At the top this clones the skid buffer's ``full`` flag
 (3,481 sinks, 151 clones) and the queue's ``prefetch_head`` and
-``fetch_bank`` (about 690 sinks each).
+``fetch_bank`` (about 690 sinks each). A register and its clones share one
+next-state net, which then gets a buffer tree by location, clusters of at
+most 12 loads, so that its far end is not reached through a line of buffers.
 
 Power grid
 ~~~~~~~~~~

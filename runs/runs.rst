@@ -21,6 +21,13 @@ R07    agu_top     placement        0 (+102)  0         7.9        n/a       n/a
 R07    agu_top     global route     -418.8    -35,051   8.2        99        n/a    5,227
 R08    agu_top     clock tree       -13.9     n/a       -124.1     n/a       n/a    n/a
 R08    agu_top     global route     -293.0    -104,831  n/a        12,360    n/a    n/a
+R09 A  agu_top     placement        0 (+103)  0         7.9        3         n/a    5,224
+R09 A  agu_top     clock tree       -47.2     -1,358    9.7        n/a       n/a    n/a
+R09 A  agu_top     global route     -263.2    -17,698   n/a        1,567     n/a    n/a
+R09 C  agu_top     placement        0 (+100)  0         7.9        28        n/a    5,240
+R09 C  agu_top     clock tree       -1.1      -1.1      9.5        n/a       n/a    n/a
+R09 C  agu_top     global route     -266.3    -27,251   n/a        2,789     n/a    n/a
+R09 C  agu_top     after repair     -125.3    -134,410  n/a        n/a       n/a    n/a
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
@@ -28,6 +35,9 @@ GHz, R03 top placed at 1.0 GHz, R04 tile routed and signed off, R05 top with
 scan chains on the routed tile's views, R06 tile with register clones, R07
 top clock tree, congestion and the run-line select (the last of its four
 placements), R08 top clock tree, global route and a sign-off run without
-routing. The
+routing, R09 top with the taller south strip, scan order by clock gate and
+next-state trees (runs A and C). From R08 on, clock-tree and global-route
+rows have propagated clocks, and the overflow of a placement row is that of
+the place stage's own global route. The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the
 regional attempts of R05 that were stopped have no row.

@@ -18,11 +18,13 @@ unset_dont_use [get_lib_cells */SDFH*]
 # global route on M2 to M7
 # What overflows is at the centre of the macro row, where the queue and
 # descriptor macros' pins meet the decode, and in the bus channel below. Five
-# rip-up rounds left 2,789 there, many more rounds 1,567. The route goes on
-# after thirty, and detailed routing resolves the rest or reports it.
+# rip-up rounds left 2,789 there. Thirty left 87, but their detours put the
+# worst slack at -1,230 ps, with the centre's clock nets 320 ps late, and the
+# repair that followed made no progress in 17 minutes. The route goes on after
+# five, and detailed routing resolves the rest or reports it.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 5 \
     -congestion_report_file [file join $reports_dir route_congestion.rpt] -verbose
 
 # repair on global-route parasitics, with the moved cells routed again
