@@ -27,7 +27,8 @@ R09 A  agu_top     global route     -263.2    -17,698   n/a        1,567     n/a
 R09 C  agu_top     placement        0 (+100)  0         7.9        28        n/a    5,240
 R09 C  agu_top     clock tree       -1.1      -1.1      9.5        n/a       n/a    n/a
 R09 C  agu_top     global route     -266.3    -27,251   n/a        2,789     n/a    n/a
-R09 C  agu_top     after repair     -125.3    -134,410  n/a        n/a       n/a    n/a
+R09 C  agu_top     repair at GR     -130.9    -781      -11.2      2,789     n/a    n/a
+R09 C  agu_top     sign-off         -126.7    -1,216    -6.5 (FF)  2,789     94     n/a
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0

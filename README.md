@@ -9,35 +9,35 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top placed](runs/img/r07_top_place.png)
+![agu_top routed](runs/img/r09_top_final.png)
 
 The unit is **not signed off**. The tile `agu_tile` is signed off at 1.0 GHz
-(`SIGNOFF PASS`, run record R06). The top `agu_top` is placed with its clock tree
-but not yet routed: after the clock tree its global route overflows in the
-south strip (R08). Its whole sign-off run on the clock-tree database passed
-everything that needs no routing and left timing, power, IR, routing and LVS
-open (R08). Every open item is listed with its figure in `signoff/pending`.
+(`SIGNOFF PASS`, run record R06). The top `agu_top` is routed (R09) and its
+whole sign-off run ends open: setup misses by 127 ps at SS and hold by 7 ps at
+FF, 94 routing violations remain where three top nets cross two tiles
+below M7, and the VSS drop at the strip's south edge, the operand registers'
+port skew, clock slew on 15 pins and slew on 27 pins are over their limits.
+Every open item is listed with its figure in `signoff/pending`.
 
 The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
-top's 701.568 x 129.330 um, derived in the specification (Sizes and margins);
-the height of the top's south strip is still open.
+top's 678.240 x 133.650 um, derived in the specification (Sizes and margins).
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps routed and extracted; top: +101.6 ps placed, -293 ps with global-route parasitics after the clock tree | R06, R07, R08 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: -124 ps after the clock tree (repair stopped at its buffer limit) | R06, R08 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: -126.7 ps (27 endpoints), both routed and extracted | R06, R09 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: -6.5 ps at FF, -6.0 ps at SS (scan inputs) | R06, R09 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.2 ps spread, routed | R06 |
-| utilization | tile 60%, top 52% | tile 58.6% routed, top 51.3% placed | R06, R07 |
-| channels between tiles | at most 10 um | 6.05 um, kept free of cells | R07 |
-| SLVT share | at most 35% a level | tile 10.7%; top not measured on the final database | R06 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165% (sign-off); top 0.96% placed estimate with bumps on a 50 um pitch | R06, R07 |
-| register fanout after cloning | at most 24 sinks | tile: every register at most 24; top: 223 clones in the flow, not measured on the final database | R06, R07 |
-| global route at the centre cut | no overflow | 99 after placement, 12,360 after the clock tree (south strip) | R07, R08 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.4% placed, 53.0% routed | R06, R09 |
+| channels between tiles | at most 10 um | 6.05 um, kept free of cells | R09 |
+| SLVT share | at most 35% a level | tile 10.7%, top 4.0%, routed | R06, R09 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top VSS 6.06% at the strip's south edge, VDD within | R06, R09 |
+| register fanout after cloning | at most 24 sinks | tile: every register at most 24; top: one register at 44 in the routed database | R06, R09 |
+| routing | no violation | tile clean; top 94 violations, shorts where nets cross two tiles | R06, R09 |
 | cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,774 (synthesis) | R01, R07 |
 
 The figures come from the run records in `runs/`; the benches' figures come
@@ -68,13 +68,15 @@ rebuilds both levels to GDS, runs `signoff run` on the tile and then on the
 top, and the project's own checks on the final databases: floorplan and scan
 targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
-of both levels together and the clock tree across the hierarchy. It has not yet run to its end: the top's route stage did not finish in the
-session that wrote it (R08). `make handoff` collects each level's GDS, LEF,
+of both levels together and the clock tree across the hierarchy. Its steps
+have each run on the R09 databases, but not yet as one `make signoff` from a
+clean build. `make handoff` collects each level's GDS, LEF,
 Liberty for each corner, netlist, SPEF and constraints, with the stage-balance
 and fanout reports, in `build/handoff/`.
 
 Other targets: `make place-tile`, `make final-tile gds-tile views-tile`,
-`make place-top`, `make route-top gds-top views-top`, `make bench`,
+`make place-top`, `make route-top gds-top views-top`, `make eco-top` (the
+repair stage on extracted parasitics, written but not yet run end to end), `make bench`,
 `make early`, and each own check by name (`make check-flat-timing`,
 `make check-clock-tree`, `make check-scan-top` and the others in
 `flow/common/checks.mk`). `build/` holds every generated file and is never
