@@ -125,6 +125,8 @@ minutes, with up to 25 GB of memory.
     OPEN  ir           drop/VSS: 6.0646 % (at most 2.5), 42.5 mV at u_operand.gen_slice[3].slice_index[113]
     OPEN  lvs          shorts: 1 shorts: VDD to VSS to net8613 to net8695
     OPEN  routing      rules/Short/M6: 93 ... VDD and net8613 at 390.992 54.928 um
+    FAIL  drc          rule/M6.AUX.3: 3 of 'M6 may not bend' at (412.46, 28.70) in agu_top, ...
+                       rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (355.86, 54.38)
 
 Passed on this database: size, placement, design, structure, crossings,
 grid, bench, coverage, gate-level simulation, equivalence, macros, rtl (7 of
@@ -134,7 +136,10 @@ constrained, the last five failing only on their stale pending rows.
 The 94 routing violations all lie where two nets and the tile clock spine
 run through ``u_tile3`` and ``u_tile4`` below M7, across the tiles' M2 to M6
 obstructions, and short to the tiles' M6 supply straps; the LVS short is the
-same. The tile's abstract does obstruct M2 to M6 over the whole tile.
+same, and so are the four DRC markers (191 of 952 windows checked). The
+tile's abstract does obstruct M2 to M6 over the whole tile. The verdict was
+SIGNOFF FAIL, since eight pending rows had gone stale; the rows now follow
+this run, and the DRC markers have a row of their own.
 
 The project's own checks on the final database: the register fanout check
 fails on ``u_band.u_queue.read_ptr[0]`` with 44 sinks (it had fewer at the

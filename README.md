@@ -37,7 +37,7 @@ top's 678.240 x 133.650 um, derived in the specification (Sizes and margins).
 | SLVT share | at most 35% a level | tile 10.7%, top 4.0%, routed | R06, R09 |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top VSS 6.06% at the strip's south edge, VDD within | R06, R09 |
 | register fanout after cloning | at most 24 sinks | tile: every register at most 24; top: one register at 44 in the routed database | R06, R09 |
-| routing | no violation | tile clean; top 94 violations, shorts where nets cross two tiles | R06, R09 |
+| routing and DRC | no violation | tile clean; top 94 routing violations and 4 DRC markers, where three nets cross two tiles | R06, R09 |
 | cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,774 (synthesis) | R01, R07 |
 
 The figures come from the run records in `runs/`; the benches' figures come
