@@ -98,8 +98,8 @@ the test or run that covers it. Test names are runs of the top testbench
        M9 at a 50 um pitch.
      - the tile's sign-off run (0.165% at 9.44 mW, run record R06); the
        top's feed points are in its sign-off configuration, written from its
-       grid by ``scripts/bump_sources.tcl``; the top's IR check waits for a
-       routed database (R08), and the placed estimate read 0.96% (R07)
+       grid by ``scripts/bump_sources.tcl``; on the routed top VDD passes and
+       VSS drops 6.06% at the strip's south edge, still open (R09)
    * - DR-9
      - ``dw_ready`` and ``op_ready`` stay high during the core reset (the
        write register is empty), so a descriptor write offered then is taken
@@ -121,7 +121,7 @@ the test or run that covers it. Test names are runs of the top testbench
        run.
      - the sign-off command loads each copy of a hardened block with its
        own run's power, so no check of the project's own is built; the top's
-       IR run waits for a routed database (R08)
+       IR run counted each tile at 9.445 mW (R09)
    * - DR-11
      - Nothing says who requests the second line of a straddling element, so
        the L1 may wait for a second transfer that never comes, or never fetch
