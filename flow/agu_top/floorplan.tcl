@@ -50,7 +50,11 @@ set queue_height [master_um [[ord::get_db] findMaster fakeram7_64x256] Height]
 # grid's M6 straps, so 687. Below the macros M2 counts at half for pin access
 # and the rails (11.1 tracks/um), M4 at 20.8 and M6 at 14.7 after the straps,
 # so 46.6 tracks/um. (1,576 - 687) / 46.6 = 19.1 um.
-set bus_channel 19.1
+# That count leaves out the clock tree and the hold buffers. With them, global
+# routing overflowed by 2,789 in this channel and between the macros at the
+# centre of the row (run record R09), and nets went around through the tiles.
+# The channel gets half as many horizontal tracks again.
+set bus_channel 28.08
 
 # Blocks stand on a grid of 0.432 um in x and 2.16 um in y, where the sites and
 # rows meet the M4 and M5 tracks, so their edge pins are on track.
@@ -58,19 +62,24 @@ set block_grid_x 0.432
 set block_grid_y 2.16
 
 # height: south strip, tile row, bus channel, queue macros
+# The south and north pins reach 0.24 um into the die on M5. With one row of
+# margin, pdngen left out the via stacks of the outer rail wherever a pin
+# stood beside them, and VSS dropped 6% along the operand pins (run record
+# R09). Two rows keep the rails' vias clear of the pins.
 set margin_x $block_grid_x
-set margin_y $row_height
+set margin_y [expr {2 * $row_height}]
 set tile_bottom [snap_up [expr {$margin_y + $top_south_strip}] $block_grid_y]
 set macro_bottom [snap_up [expr {$tile_bottom + $tile_height + $bus_channel}] $block_grid_y]
 set core_top [snap_up [expr {$macro_bottom + $queue_height}] $row_height]
 set core_height [expr {$core_top - $margin_y}]
 
 # width from the utilization of the top
-# The synthesized cells grow by about 45% until routing: port buffers and
-# repair 9%, taps 7%, scan flops 17%, hold buffers at the SRAM inputs 7% and
-# the clock tree 3%.
+# The synthesized cells were planned to grow by about 45% until routing: port
+# buffers and repair 9%, taps 7%, scan flops 17%, hold buffers at the SRAM
+# inputs 7% and the clock tree 3%. They grew by 68% in run record R09, most of
+# it in hold buffers at the operand inputs, so the width allows for 70%.
 set utilization 0.52
-set growth 0.45
+set growth 0.70
 set core_area [expr {($cell_area * (1.0 + $growth) + $sram_area + $tile_area) / $utilization}]
 
 # The tile row is centred with channels of tile_channel between the tiles, and

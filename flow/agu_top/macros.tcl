@@ -89,8 +89,10 @@ set macro_bottom [snap [expr {$core_y1 - $queue_height}] $block_grid_y down]
 # descriptor table at the centre, pins facing each other across the decode
 # The gap holds five hold buffers on each of the 146 table inputs and the
 # decode, about 70 um2, at half density beside the 21.6 um macros, and a halo
-# on either side.
-set table_gap 8.64
+# on either side. The gaps are half as wide again as that count, since the
+# centre of the row overflowed at global route with the clock tree and the
+# hold buffers in it (run record R09).
+set table_gap 12.96
 lassign $tables table_west table_east
 place $table_west [snap [expr {$centre - $table_gap / 2 - $table_width}] $block_grid_x down] $macro_bottom MY
 place $table_east [snap [expr {$centre + $table_gap / 2}] $block_grid_x up] $macro_bottom R0
@@ -102,7 +104,7 @@ place $table_east [snap [expr {$centre + $table_gap / 2}] $block_grid_x up] $mac
 # and each inner macro there is room for five hold buffers on each of its 264
 # inputs and for the prefetch registers. The rows between the macros of a bank
 # take the 475 hold buffers of the outer macro's inputs.
-set table_queue_gap 10.8
+set table_queue_gap 15.12
 set centre_width [expr {2 * $table_width + $table_gap + 2 * $table_queue_gap}]
 set bank_gap 6.48
 set banks {}

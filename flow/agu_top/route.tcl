@@ -16,15 +16,14 @@ forbid_cells
 unset_dont_use [get_lib_cells */SDFH*]
 
 # global route on M2 to M7
-# What overflows is at the centre of the macro row, where the queue and
-# descriptor macros' pins meet the decode, and in the bus channel below. Five
-# rip-up rounds left 2,789 there. Thirty left 87, but their detours put the
-# worst slack at -1,230 ps, with the centre's clock nets 320 ps late, and the
-# repair that followed made no progress in 17 minutes. The route goes on after
-# five, and detailed routing resolves the rest or reports it.
+# With the bus channel at 19.1 um, five rip-up rounds left 2,789 at the centre
+# of the macro row and in the channel, and thirty left 87 with detours that
+# put the worst slack at -1,230 ps (run record R09). With the taller channel
+# and the spread placement, five rounds left 56, all at the centre. Twenty
+# rounds take those out with short detours.
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 pin_access
-global_route -allow_congestion -congestion_iterations 5 \
+global_route -allow_congestion -congestion_iterations 20 \
     -congestion_report_file [file join $reports_dir route_congestion.rpt] -verbose
 
 # repair on global-route parasitics, with the moved cells routed again
@@ -51,7 +50,7 @@ forbid_cells
 unset_dont_use [get_lib_cells */SDFH*]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file [file join $reports_dir route_congestion_repair.rpt]
+global_route -end_incremental -allow_congestion -congestion_iterations 20 -congestion_report_file [file join $reports_dir route_congestion_repair.rpt]
 check_placement -verbose
 
 estimate_parasitics -global_routing

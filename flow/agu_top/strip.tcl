@@ -9,5 +9,7 @@
 # R08). The operand registers, their inverters and port buffers take about
 # 1,100 um2 and one hold buffer on each input about 160 um2 more, 2.0 um of
 # full rows along the 633 um tile row; 8.37 um holds them at about a quarter
-# of the rows and leaves twice the horizontal tracks for the broadcast.
-set top_south_strip 8.37
+# of the rows and leaves twice the horizontal tracks for the broadcast. The
+# strip now starts one row higher, where the die's margin grew, so it is
+# 8.10 um of rows and the tile row stays where it was.
+set top_south_strip 8.10
