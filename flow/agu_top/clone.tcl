@@ -73,6 +73,22 @@ set report [open [file join $reports_dir clones.txt] a]
 line "$tree_buffers buffers in the next-state trees of the cloned registers"
 close $report
 
+# second pass
+# A next-state tree can hang a cloned register's copies on another register.
+# fetch_bank loads the inverse of read_ptr[0], so read_ptr[0] drove all 30
+# copies of fetch_bank through the tree and had 43 sinks (run record R09).
+# The pass clones such registers in turn and takes their trees apart.
+set channel [open [file join $reports_dir clones.txt]]
+set first_pass [read $channel]
+close $channel
+source flow/common/clone.tcl
+set channel [open [file join $reports_dir clones.txt]]
+set second_pass [read $channel]
+close $channel
+set channel [open [file join $reports_dir clones.txt] w]
+puts -nonewline $channel "$first_pass\nsecond pass\n$second_pass"
+close $channel
+
 # legal rows
 global_connect
 detailed_placement
