@@ -234,10 +234,62 @@ while {1} {
     $buffer setPlacementStatus PLACED
     incr delay_buffers
 }
-detailed_placement
 set report [open [file join $reports_dir cts.txt] a]
 puts $report [format "tile clock pins at %.1f ps at SS, aimed at %.1f ps, after %d delay buffers" $arrival $target $delay_buffers]
 close $report
+
+# early leaves in the south strip
+# The tree reached some of the operand registers 60 ps before the registers'
+# mean at SS, where the port budgets allow 50 (run record R09). A leaf buffer
+# in the strip whose registers are reached more than 30 ps early gets a buffer
+# ahead of it, and another while it stays early.
+proc register_arrivals {} {
+    set arrivals {}
+    lassign [::clock_arrival::measure clk] name pins means
+    dict for {pin corners} $pins {
+        dict set arrivals [sta::sta_to_db_inst [$pin instance]] [expr {1e12 * [dict get $corners slow]}]
+    }
+    list [expr {1e12 * [dict get $means slow]}] $arrivals
+}
+
+set strip_top [tcl::mathfunc::min {*}[lmap tile $tiles { [[[lindex $tile 0] getInst] getBBox] yMin }]]
+set leaf_lead 30.0
+set leaf_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    lassign [register_arrivals] mean arrivals
+    set early {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]] || [lindex [centre_of $leaf] 1] > $strip_top} continue
+        set times {}
+        foreach iterm [$net getITerms] {
+            if {[dict exists $arrivals [$iterm getInst]]} { lappend times [dict get $arrivals [$iterm getInst]] }
+        }
+        if {[llength $times] && [tcl::mathop::+ {*}$times] / [llength $times] < $mean - $leaf_lead} { lappend early $leaf }
+    }
+    if {![llength $early]} break
+    foreach leaf $early {
+        set name strip_clock_delay_$leaf_buffers
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+        set output [odb::dbNet_create $block ${name}_clk]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $output
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$leaf getLocation]
+        $buffer setPlacementStatus PLACED
+        incr leaf_buffers
+    }
+    set report [open [file join $reports_dir cts.txt] a]
+    puts $report [format "round %d: %d early leaves in the strip, registers' mean %.1f ps at SS" $round [llength $early] $mean]
+    close $report
+}
+detailed_placement
 write_db [file join $build_dir cts_tree.odb]
 
 # port budgets now count from the mean arrival at the registers
