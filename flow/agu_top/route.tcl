@@ -12,6 +12,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
+
+# 30 ps more hold margin at the tiles' inputs
+# Flat timing of both levels read hold into the tiles up to 25 ps worse than
+# the tiles' fast views give the top (run record R09).
+set_clock_uncertainty -hold 40 [get_pins u_tile*/clk]
 forbid_cells
 unset_dont_use [get_lib_cells */SDFH*]
 
