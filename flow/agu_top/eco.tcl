@@ -14,11 +14,18 @@ unset_dont_use [get_lib_cells */SDFH*]
 set block [ord::get_db_block]
 
 # slack on the routed database's extracted parasitics
+# A placement estimate ahead of the SPEF leaves the repair with mixed
+# parasitics, and repair_design then stops (EST-0104). New nets have none until
+# they are routed.
 exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/agu_top/eco_extract.tcl >@ stdout 2>@ stderr
-estimate_parasitics -placement
 foreach scene [sta::scenes] { read_spef -corner $scene [file join $build_dir eco_route.spef] }
 set ::clock_tree_built 1
 read_flow_constraints
+
+# 30 ps more hold margin at the tiles' inputs
+# Flat timing of both levels read hold into the tiles up to 25 ps worse than
+# the tiles' fast views give the top (run record R09).
+set_clock_uncertainty -hold 40 [get_pins u_tile*/clk]
 proc slacks {} {
     set_case_analysis 0 [get_ports scan_en]
     set line [format "setup %.1f ps (tns %.1f ps), hold %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
@@ -46,12 +53,15 @@ proc net_pins {} {
 set report [open [file join $reports_dir eco.txt] w]
 puts $report "extracted after routing: [slacks]"
 set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
 # repair on the extracted parasitics
 # Fill comes out so that the repair and the legaliser can use the rows, and
 # goes back after them.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -61,7 +71,20 @@ if {[catch {repair_timing -hold -hold_margin 5} message]} {
 }
 forbid_cells
 unset_dont_use [get_lib_cells */SDFH*]
+
+# only new and resized cells move in legalisation, so that the wiring of
+# their neighbours stays valid
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # the wiring of every net whose pins changed, or whose cells were resized or
@@ -75,6 +98,7 @@ dict for {name terms} $after {
     incr touched
 }
 puts $report "nets routed again: $touched"
+flush $report
 global_route -end_incremental -allow_congestion
 
 set fill {}
@@ -85,7 +109,38 @@ filler_placement $fill
 check_placement -verbose
 global_connect
 
-detailed_route -output_drc [file join $reports_dir eco_drc.rpt] -droute_end_iter 20 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# whose wiring the repair left in place. The wiring of every net within half a
+# micron of that cell is taken up as well, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {tee -variable route_log [list detailed_route -output_drc [file join $reports_dir eco_drc.rpt] \
+        -droute_end_iter 20 -verbose 1]} message]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 8 || ![llength $pins]} { error $message }
+    foreach {line pin_name} $pins {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} { error "no pin $pin_name" }
+        set nets [dict create [[$iterm getNet] getName] [$iterm getNet]]
+        set box [[$iterm getInst] getBBox]
+        set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+        foreach inst [$block getInsts] {
+            set other [$inst getBBox]
+            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+                [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+            foreach neighbour [$inst getITerms] {
+                set net [$neighbour getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+            }
+        }
+        puts $report "route attempt $attempt stopped at $pin_name; [dict size $nets] nets there taken up"
+        flush $report
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+}
 if {![design_is_routed]} { error "unrouted nets remain" }
 
 puts $report "after the repair, extracted and estimated: [slacks]"

@@ -56,9 +56,7 @@ $(TOP)/route.sha: $(TOP)/cts.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call openroad_stage,agu_top,route,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES))
 
-# repair on extracted parasitics, with the touched nets routed again. it is
-# not yet in the chain to the final database, which is written from the
-# routed one.
+# repair on extracted parasitics, with the touched nets routed again
 $(TOP)/eco.sha: $(TOP)/route.odb FORCE
 	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/eco.tcl flow/agu_top/eco_extract.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
 
@@ -66,8 +64,8 @@ $(TOP)/eco.odb: $(TOP)/eco.sha
 	$(call openroad_stage,agu_top,eco,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
 
 # the final database, with its DEF and netlist, under the names that sign-off reads
-$(TOP)/final.sha: $(TOP)/route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/final.tcl flow/common/flow.tcl)
+$(TOP)/final.sha: $(TOP)/eco.odb FORCE
+	$(call content_stamp,$@,$(TOP)/eco.odb flow/agu_top/final.tcl flow/common/flow.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha
 	$(call openroad_stage,agu_top,final)
