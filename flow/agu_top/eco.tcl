@@ -56,6 +56,48 @@ set before [net_pins]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# hold buffers that the routed clock no longer needs
+# Hold repair after global route ran while some clock nets at the centre took
+# long detours. Routed again they arrive earlier, and chains of HB4xp67
+# buffers, about 120 ps each at SS, stood on failing setup paths with over
+# 100 ps of hold slack (run record R10). Such a buffer is taken out where the
+# hold slack at both of its pins exceeds 55 ps in either mode, the worst
+# setup path first.
+# remove_buffers left those chains in place, so the loads move to the input
+# net by hand.
+proc bypass_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] || [llength [$input getBTerms]]} { return 0 }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads { $iterm disconnect }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach iterm $loads { $iterm connect $input }
+    return 1
+}
+
+set hold_keep 55.0
+set_case_analysis 0 [get_ports scan_en]
+set candidates {}
+foreach cell [get_cells -filter "ref_name =~ HB*"] {
+    set setup [get_property [get_pins [get_full_name $cell]/Y] slack_max]
+    if {$setup < 0} { lappend candidates [list [get_full_name $cell] $setup] }
+}
+unset_case_analysis [get_ports scan_en]
+set bypassed 0
+foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    if {[get_property [get_pins $name/Y] slack_min] <= $hold_keep || [get_property [get_pins $name/A] slack_min] <= $hold_keep} continue
+    incr bypassed [bypass_buffer [$block findInst $name]]
+}
+puts $report "hold buffers taken out: $bypassed of [llength $candidates] on failing setup paths"
+puts $report "after that: [slacks]"
+flush $report
+
 # repair on the extracted parasitics
 # Fill comes out so that the repair and the legaliser can use the rows, and
 # goes back after them.
