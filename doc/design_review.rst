@@ -71,7 +71,9 @@ the test or run that covers it. Test names are runs of the top testbench
      - Channel height from a track count at each cut (about 18 um); a gap with
        cell rows between the two macros of a bank.
      - run record R03: global route with no overflow, every layer at the
-       centre cut below three quarters of its tracks
+       centre cut below three quarters of its tracks; after the clock tree
+       the channel needed half as much height again, and R10 routes with no
+       overflow
    * - DR-6
      - Chains stitched by location end on the flop nearest ``scan_out``. The
        APB synchronizers sit at the west end beside the scan pins, so a chain
@@ -98,8 +100,9 @@ the test or run that covers it. Test names are runs of the top testbench
        M9 at a 50 um pitch.
      - the tile's sign-off run (0.165% at 9.44 mW, run record R06); the
        top's feed points are in its sign-off configuration, written from its
-       grid by ``scripts/bump_sources.tcl``; on the routed top VDD passes and
-       VSS drops 6.06% at the strip's south edge, still open (R09)
+       grid by ``scripts/bump_sources.tcl``; on the routed top VDD drops
+       2.32% and VSS 2.42% (R10), after the outer rail's vias were kept clear
+       of the south pins
    * - DR-9
      - ``dw_ready`` and ``op_ready`` stay high during the core reset (the
        write register is empty), so a descriptor write offered then is taken

@@ -327,7 +327,10 @@ the net of the register tree, at any level, whose arrival plus the wire and
 the buffer is nearest to 40 ps ahead of the registers' mean arrival at SS.
 The lead covers the SRAMs' 50 ps hold requirement without buffers at their
 inputs and gives the descriptor macros' outputs, which start the top's
-longest path, more of the cycle.
+longest path, more of the cycle. Where the tree reaches the registers of a
+leaf in the south strip more than 30 ps before the registers' mean at SS, a
+buffer goes in ahead of that leaf, since the port registers must lie within
+50 ps of the mean.
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
@@ -345,6 +348,8 @@ centre of its group. At the top this clones the skid buffer's ``full`` flag
 ``fetch_bank`` (about 690 sinks each). A register and its clones share one
 next-state net, which then gets a buffer tree by location, clusters of at
 most 12 loads, so that its far end is not reached through a line of buffers.
+Where such a tree hangs on another register, as ``fetch_bank`` loads the
+inverse of ``read_ptr[0]``, a second pass clones that register in turn.
 
 Power grid
 ~~~~~~~~~~
@@ -383,37 +388,43 @@ Top
 The top's own logic synthesizes to 24,774 cells (3,986 um2) against the
 planned 17,000, mostly the band's wave registers: the collection register
 (1,632 bits), the two skid entries (1,737 bits each) and the queue's write
-buffer, prefetch and output register (4 x 343 bits). The core is sized for
-52% utilization counting the top's cells with 45% growth (port buffers and
-repair 9%, taps 7%, scan flops 17%, hold buffers at the macro inputs 7%, clock
-tree 3%), the six macros (6,947 um2) and the eight tiles (34,147 um2), which
-needs 90,141 um2. With the height set by the south strip (8.37 um), the tile
-row (57.78 um), the bus channel and the queue macros (46.8 um), the die is
-678.240 x 133.650 um, 5.1:1.
+buffer, prefetch and output register (4 x 343 bits). The plan allowed 45%
+growth of these cells until routing (port buffers and repair 9%, taps 7%,
+scan flops 17%, hold buffers at the macro inputs 7%, clock tree 3%). R09
+measured 68%, most of it in hold buffers at the operand inputs, so the core
+is sized for 52% utilization counting the top's cells with 70% growth, the
+six macros (6,947 um2) and the eight tiles (34,147 um2), which needs
+92,057 um2. With the height set by the die margin (two rows at each edge),
+the south strip (8.10 um), the tile row (57.78 um), the bus channel and the
+queue macros (46.8 um), the die is 652.320 x 142.560 um, 4.6:1.
 
 The south strip holds the 2,080 operand registers with their inverters and
 port buffers (about 1,100 um2), the hold buffers at the operand inputs and the
 instruction fields' broadcast to all eight tiles. The tile's shape was planned
 with a 4.05 um strip. At that height the strip held 1,544 um2 of cells after
 the clock tree in 2,837 um2, and global routing overflowed by 12,360 there
-(R08). At 8.37 um the same cells fill about a quarter of the rows and the
-broadcast has twice the horizontal tracks. The tile was not changed.
+(R08). At 8.10 um above a margin of two rows the same cells fill about a
+quarter of the rows and the broadcast has twice the horizontal tracks. The
+tile was not changed. With one row of margin, the power grid left out the via
+stacks of the outermost rail wherever one of the south pins, which reach
+0.24 um into the die on M5, stood beside them, and VSS dropped 6% along the
+operand pins (R09). Two rows keep those vias clear of the pins.
 
 The tile row is centred with 6.05 um channels between tiles. Spreading the
 extra width over the channels would make them above the 10 um limit, so it is
-left at the ends of the row (22.0 um at each end).
+left at the ends of the row (9.1 um at each end).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at the revision that gave run records R06 to R09. The
+The RTL is frozen at the revision that gave run records R06 to R10. The
 outlines follow from the utilization figures above:
 
 =========  ===========================  ===========  ==============================
 level      die                          area         utilization
 =========  ===========================  ===========  ==============================
 tile       73.872 x 57.780 um           4,268 um2    58.6% routed (R06), limit 60%
-top        678.240 x 133.650 um         90,647 um2   51.4% placed (R09), limit 52%
+top        652.320 x 142.560 um         92,995 um2   51.9% routed (R10), limit 52%
 =========  ===========================  ===========  ==============================
 
 Bus channel
@@ -427,7 +438,17 @@ tracks at the router's 75%. Over the inner queue macro only M6 crosses, 731
 tracks less 6% for the power straps, so 687. Below the macros M2 counts at
 half for pin access and rails (11.1 tracks per um), M4 gives 20.8 and M6 14.7
 after the straps, 46.6 tracks per um in all. The channel therefore needs
-(1,576 - 687) / 46.6 = 19.1 um, 19.44 um on the placement grid.
+(1,576 - 687) / 46.6 = 19.1 um.
+
+That count leaves out the clock tree and the hold buffers. With a 19.98 um
+channel, global routing after the tree overflowed by 2,789 in the channel and
+between the macros at the centre of the row, and three nets went around
+through the tiles below M7 (R09). The channel is therefore half as tall again,
+28.08 um, or 28.62 um on the placement grid, and the gaps at the centre of the
+macro row are half as wide again (12.96 um between the descriptor macros and
+15.12 um between them and the inner queue macros). Placement spreads the
+top's cells at a density of 0.45 with the routability mode, where 0.55 had
+filled the channel to 70%.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -469,8 +490,9 @@ Instruction fields enter the tile on its south edge    They come from the operan
                                                        lane fields do.
 Swizzled product as (index with its low bits           Equal to (index / is) x stride x is, and saves a shifter and an
 cleared) x stride                                      adder in the tile's last stage.
-Tile 73.872 x 57.780 um, die 678.240 x 133.650 um      Derived from the measured synthesis areas, as the plan asks, with
-                                                       a south strip tall enough for the operand inputs' hold buffers.
+Tile 73.872 x 57.780 um, die 652.320 x 142.560 um      Derived from the measured synthesis areas, as the plan asks, with
+                                                       a south strip tall enough for the operand inputs' hold buffers
+                                                       and a bus channel half as tall again as the net count gave.
 Tiles clocked by a branch of their own from the        The tree builder balanced the tiles through their Liberty
 clock port, SRAMs clocked 40 ps ahead by a buffer      insertion delay by delaying every register of the top to
 at the pin                                             685 ps and left the clock gates 370 ps ahead of their enables.

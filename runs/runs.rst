@@ -29,6 +29,14 @@ R09 C  agu_top     clock tree       -1.1      -1.1      9.5        n/a       n/a
 R09 C  agu_top     global route     -266.3    -27,251   n/a        2,789     n/a    n/a
 R09 C  agu_top     repair at GR     -130.9    -781      -11.2      2,789     n/a    n/a
 R09 C  agu_top     sign-off         -126.7    -1,216    -6.5 (FF)  2,789     94     n/a
+R10 A  agu_top     placement        0 (+105)  0         4.9        0         n/a    5,224
+R10 A  agu_top     global route 5   -242.9    -13,017   n/a        157       n/a    n/a
+R10 B  agu_top     placement        0 (+104)  0         4.4        0         n/a    5,222
+R10 B  agu_top     clock tree       -48.9     -319      9.7        n/a       n/a    n/a
+R10 B  agu_top     global route 5   -182.5    -11,362   n/a        56        n/a    n/a
+R10 B  agu_top     global route     -143.2    -7,270    n/a        0         n/a    n/a
+R10 B  agu_top     repair at GR     -383.6    -40,680   -33.7      0         n/a    n/a
+R10 B  agu_top     sign-off         -149.2    -9,339    5.4 (FF)   0         0      6,547
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
@@ -37,7 +45,10 @@ scan chains on the routed tile's views, R06 tile with register clones, R07
 top clock tree, congestion and the run-line select (the last of its four
 placements), R08 top clock tree, global route and a sign-off run without
 routing, R09 top with the taller south strip, scan order by clock gate and
-next-state trees (runs A and C). From R08 on, clock-tree and global-route
+next-state trees (runs A and C), R10 top with the taller bus channel, spread
+placement and the ECO stage (run A at density 0.55, run B the flow's; a
+"global route 5" row stopped after five rip-up rounds, the others ran twenty;
+the hold figure at repair counts 30 ps of extra margin at the tiles). From R08 on, clock-tree and global-route
 rows have propagated clocks, and the overflow of a placement row is that of
 the place stage's own global route. The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the
