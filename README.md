@@ -69,9 +69,9 @@ rebuilds both levels to GDS, runs `signoff run` on the tile and then on the
 top, and the project's own checks on the final databases: floorplan and scan
 targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
-of both levels together and the clock tree across the hierarchy. Its steps
-have each run on the R10 databases, but not yet as one `make signoff` from a
-clean build. `make handoff` collects each level's GDS, LEF,
+of both levels together and the clock tree across the hierarchy. Its top
+steps have run on the R10 databases and its tile steps on the R06 database,
+but not yet as one `make signoff` from a clean build. `make handoff` collects each level's GDS, LEF,
 Liberty for each corner, netlist, SPEF and constraints, with the stage-balance
 and fanout reports, in `build/handoff/`.
 
