@@ -98,35 +98,6 @@ puts $report "hold buffers taken out: $bypassed of [llength $candidates] on fail
 puts $report "after that: [slacks]"
 flush $report
 
-# hold buffers on failing setup paths that must stay
-# Where taking an HB4xp67 out would break hold, it becomes the fastest of these
-# cells that keeps 15 ps of hold slack at both of its pins. On the R10 routed
-# database this took setup from -246.3 to -166.5 ps before the repair.
-set faster {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
-set_case_analysis 0 [get_ports scan_en]
-set candidates {}
-foreach cell [get_cells -filter "ref_name =~ HB4*"] {
-    set setup [get_property [get_pins [get_full_name $cell]/Y] slack_max]
-    if {$setup < 0} { lappend candidates [list [get_full_name $cell] $setup] }
-}
-unset_case_analysis [get_ports scan_en]
-set resized 0
-foreach candidate [lsort -real -index 1 $candidates] {
-    set name [lindex $candidate 0]
-    set original [get_property [get_cells $name] ref_name]
-    foreach master $faster {
-        replace_cell $name $master
-        if {[get_property [get_pins $name/Y] slack_min] >= 15.0 && [get_property [get_pins $name/A] slack_min] >= 15.0} {
-            incr resized
-            break
-        }
-        replace_cell $name $original
-    }
-}
-puts $report "hold buffers made faster: $resized of [llength $candidates] on failing setup paths"
-puts $report "after that: [slacks]"
-flush $report
-
 # repair on the extracted parasitics
 # Fill comes out so that the repair and the legaliser can use the rows, and
 # goes back after them.
