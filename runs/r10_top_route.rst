@@ -91,6 +91,13 @@ without a stop on a pin without an access point (17 minutes for the stage).
 On the R09 database the same stage had stopped twice on such pins and gone
 on after taking up the nets around them.
 
+A second version of the stage also made the hold buffers that had to stay
+faster (BUFx2 or a smaller HB cell, keeping 15 ps of hold slack). Its estimate
+before the repair improved from -246.3 to -166.5 ps, but sign-off on its
+database read setup -180.8 ps at SS on the coalescer's start vector (162
+endpoints, TNS -9,311 ps), so the step was taken out again. The figures below
+are from the stage without it.
+
 Sign-off
 --------
 
@@ -152,8 +159,9 @@ Next
 
 - Balance the gated and ungated branches of the top's tree, and give far
   clones a leaf of their own.
-- Resize hold buffers on failing setup paths to the smallest cell that keeps
-  hold, where bypassing would break it.
+- Look at the coalescer's start vector, which needs hold repair in the ECO
+  (-31.9 ps before it) and set the worst setup path once the kept hold
+  buffers were made faster.
 - Find why flat timing reads the descriptor paths into ``u_tile0`` more than
   68 ps worse than the top does on the tile's view, where the top's worst
   path reads -149.2 ps.
