@@ -12,6 +12,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fak
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# slew limit on every pin, the tiles' inputs included
+# The tile's timing views carry no slew limit on their pins, so a net from one
+# buffer to the inputs of four tiles along the row reached them with 1.34 ns
+# of slew at SS, outside the range over which the views were characterized,
+# and flat timing read that path 68 ps worse than the top did (run record
+# R10). The kit's cells allow 320 ps.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival apb_clk]
