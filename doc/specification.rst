@@ -332,6 +332,20 @@ leaf in the south strip more than 30 ps before the registers' mean at SS, a
 buffer goes in ahead of that leaf, since the port registers must lie within
 50 ps of the mean.
 
+The tree is balanced again on the routed wires. Routing takes the clock nets
+at the centre of the macro row around the bus, up to three times their span,
+and the tree builder balances the gated branches against the free ones only
+coarsely, so after routing the registers' arrivals spread over 250 ps at SS
+(run record R10). A clock stage after routing reads the extracted parasitics
+and takes each branch (a clock gate with everything behind it, or a leaf
+buffer of the free tree) whose registers' mean lies more than 20 ps from the
+mean of all registers: an early branch gets buffers ahead of its input, a late
+one is fed from an earlier net of the same tree within 90 um, with buffers to
+make up the difference. A clock pin of a register, gate or tile with more than
+60 ps of slew at SS and more than 25 um from its driver gets a buffer of its
+own beside it. The touched nets are routed again, and the stage runs twice, the
+second time on the first one's extracted wires.
+
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
 one tile's width of the band.
@@ -458,6 +472,11 @@ out, which leaves 570 ps of the 1,000 ps period, after the 30 ps setup
 uncertainty, for the logic between a port and its register. APB ports have
 4 ns against ``apb_clk``.
 
+Every pin of the top, the tiles' inputs included, has a slew limit of 320 ps,
+the kit cells' own. The tile's timing views carry no limit on their pins, and
+without one a net from a single buffer to the stride inputs of four tiles
+reached them with 1.34 ns of slew (run record R10).
+
 The descriptor path is the longest fixed path of the top: macro
 clock-to-output 218 ps, plus 10% derate for its typical-only view, about
 100 ps of decode and about 300 um of broadcast to the end tiles. The tile's
@@ -496,4 +515,8 @@ Tile 73.872 x 57.780 um, die 652.320 x 142.560 um      Derived from the measured
 Tiles clocked by a branch of their own from the        The tree builder balanced the tiles through their Liberty
 clock port, SRAMs clocked 40 ps ahead by a buffer      insertion delay by delaying every register of the top to
 at the pin                                             685 ps and left the clock gates 370 ps ahead of their enables.
+Top clock tree balanced again after routing            Routed detours at the centre and the tree builder's coarse
+                                                       balance of gated branches left the registers' arrivals 250 ps
+                                                       apart at SS; the plan's tree alone cannot meet the 50 ps port
+                                                       window.
 =====================================================  =================================================================

@@ -1,4 +1,4 @@
-.PHONY: clean-top cts-top route-top eco-top final-top gds-top views-top picture-top
+.PHONY: clean-top cts-top route-top clock-eco-top eco-top final-top gds-top views-top picture-top
 
 # views of the hardened tile
 TOP_TILE_LEF ?= $(TILE)/views/agu_tile.lef
@@ -56,9 +56,19 @@ $(TOP)/route.sha: $(TOP)/cts.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sha
 	$(call openroad_stage,agu_top,route,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES))
 
+# the clock tree balanced on extracted parasitics, with the touched nets
+# routed again
+TOP_ECO_SCRIPTS := flow/agu_top/eco_common.tcl flow/agu_top/eco_extract.tcl flow/common/flow.tcl
+
+$(TOP)/clock_eco.sha: $(TOP)/route.odb FORCE
+	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/clock_eco.tcl $(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+
+$(TOP)/clock_eco.odb: $(TOP)/clock_eco.sha
+	$(call openroad_stage,agu_top,clock_eco,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
+
 # repair on extracted parasitics, with the touched nets routed again
-$(TOP)/eco.sha: $(TOP)/route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/eco.tcl flow/agu_top/eco_extract.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+$(TOP)/eco.sha: $(TOP)/clock_eco.odb FORCE
+	$(call content_stamp,$@,$(TOP)/clock_eco.odb flow/agu_top/eco.tcl $(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
 
 $(TOP)/eco.odb: $(TOP)/eco.sha
 	$(call openroad_stage,agu_top,eco,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
@@ -107,6 +117,7 @@ $(TOP)/views/agu_top_%.lib: $(TOP)/views/views.sha
 place-top: $(TOP)/place.png
 cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
+clock-eco-top: $(TOP)/clock_eco.odb
 eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds

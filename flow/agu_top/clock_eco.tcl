@@ -1,0 +1,347 @@
+source flow/common/flow.tcl
+source flow/agu_top/eco_common.tcl
+
+# clock tree balanced on the routed database's extracted parasitics
+# The tree builder balanced the gated branches against the free ones only
+# coarsely (435 to 538 ps at SS by clock gate, as placed), and routing then
+# took the clock nets at the centre of the macro row around the bus, up to
+# three times their span: the registers there were reached at up to 724 ps
+# against a mean of 499 ps, and 12 register clock pins far from their leaf
+# buffer saw up to 184 ps of slew at TT (run record R10). This stage measures
+# every register's arrival on the routed wires, moves each branch towards the
+# mean, gives far clock pins a buffer of their own, and routes the touched
+# nets again. Only the clock tree changes; the eco stage after it repairs
+# setup and hold on the new arrivals.
+
+read_libraries {slow fast}
+foreach {corner tile_lib} [list slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)] {
+    read_liberty -corner $corner [file join $platform_dir lib NLDM fakeram7_128x64.lib]
+    read_liberty -corner $corner [file join $platform_dir lib NLDM fakeram7_64x256.lib]
+    read_liberty -corner $corner $tile_lib
+}
+read_stage route
+set_wire_parasitics
+forbid_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+read_routed_parasitics route [file join $build_dir clock_eco_route.spef]
+set ::clock_tree_built 1
+read_flow_constraints
+
+# limits of the edit
+# A branch moves when its registers' mean is more than 20 ps from the mean of
+# all registers at SS. A routed clock wire here cost 0.2 ps a micron where it
+# ran straight and up to 1.3 where it went around; 0.5 is taken, and a net
+# more than 90 um away is not tapped. A tap net takes at most three new
+# loads. A BUFx4 with its short wire adds about 20 ps at SS.
+set branch_tolerance 20.0
+set wire_delay 0.5
+set tap_reach 90.0
+set tap_loads 3
+set delay_step 20.0
+set delay_master BUFx4_ASAP7_75t_L
+# a clock pin of a register, gate or tile whose slew at SS exceeds 60 ps and
+# lies more than 25 um from its driver gets a buffer of its own beside it, and
+# a branch tapped further away than that gets at least one buffer at its
+# input. Two rounds: the second starts from the first one's routed wires.
+set slew_limit 60.0
+set slew_reach 25.0
+set rounds 2
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+
+proc clock_input {inst} {
+    if {[is_gate $inst]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc late_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+# the gating domain of a clock net: the first clock gate above it, or the
+# port that drives its tree. A branch may only be moved within its domain.
+proc domain_of {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "undriven [$net getName]" }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} { return "gate [$inst getName]" }
+        if {![is_buffer $inst]} { return "cell [$inst getName]" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# registers' arrivals at SS, as sign-off measures them, and their mean
+proc register_arrivals {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {1e12 * [dict get $corners slow]}]
+    }
+    list [expr {1e12 * [dict get $means slow]}] $arrivals
+}
+
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return $iterm }
+    }
+    return NULL
+}
+
+# the branch of a register: its nearest clock gate, or for a register on the
+# free tree its leaf buffer
+proc branch_of {iterm} {
+    set leaf [driver_of [$iterm getNet]]
+    if {$leaf eq "NULL"} { return NULL }
+    set inst [$leaf getInst]
+    while {1} {
+        if {[is_gate $inst]} { return $inst }
+        if {![is_buffer $inst]} { return [$leaf getInst] }
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL"} { return [$leaf getInst] }
+        set inst [$driver getInst]
+    }
+}
+
+proc new_buffer {name x y} {
+    global block db delay_master
+    set buffer [odb::dbInst_create $block [$db findMaster $delay_master] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# $count buffers in a chain ahead of the pin $iterm, fed by $source
+set added 0
+proc drive_through_buffers {iterm source count} {
+    global added
+    lassign [iterm_xy $iterm] x y
+    set net $source
+    for {set i 0} {$i < $count} {incr i} {
+        set name clock_eco_$added
+        incr added
+        set buffer [new_buffer $name $x $y]
+        set output [new_clock_net ${name}_clk]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    prune $old
+}
+
+# clock buffers left without a load, and their nets, go
+proc prune {net} {
+    while {![llength [$net getBTerms]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { return }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return }
+        set inst [$driver getInst]
+        if {![is_buffer $inst] || [$net getSigType] ne "CLOCK"} { return }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$input eq "NULL"} { return }
+        set net $input
+    }
+}
+
+# clock sink pins (no buffer inputs) with a high slew and far from their driver
+proc far_pins {} {
+    global block dbu slew_limit slew_reach
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_xy $driver] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]]} continue
+            set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+            if {$slew <= $slew_limit} continue
+            lassign [iterm_xy $iterm] x y
+            set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+            if {$distance <= $slew_reach} continue
+            lappend found [list $iterm $slew $distance]
+        }
+    }
+    return $found
+}
+
+proc arrival_line {mean arrivals} {
+    set over 0
+    dict for {name time} $arrivals { if {abs($time - $mean) > 40} { incr over } }
+    set tiles [lmap pin [get_pins u_tile*/clk] { get_property $pin arrival_max_rise }]
+    format "registers' mean arrival %.1f ps at SS, %d registers, earliest %.1f ps, latest %.1f ps, %d more than 40 ps from the mean; tiles' clock pins %.1f to %.1f ps" \
+        $mean [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $over \
+        [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]
+}
+
+# one round of edits on the timing of the routed wires
+proc balance {report} {
+    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach
+    lassign [register_arrivals] mean arrivals
+    set far_pins [far_pins]
+
+    # branches and their registers
+    set branches {}
+    dict for {name arrival} $arrivals {
+        set iterm [clock_pin [$block findInst $name]]
+        if {$iterm eq "NULL"} continue
+        set branch [branch_of $iterm]
+        if {$branch eq "NULL"} continue
+        dict lappend branches [$branch getName] $arrival
+    }
+
+    # tap nets: the outputs of the tree's buffers, with their domain, arrival and pins
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+        set points {}
+        foreach iterm [$net getITerms] { lappend points [iterm_xy $iterm] }
+        dict set taps [$net getName] [list [domain_of $net] [late_arrival $driver] $points 0]
+    }
+
+    set moved 0
+    set delayed 0
+    dict for {name times} $branches {
+        set inst [$block findInst $name]
+        set input [clock_input $inst]
+        set input_net [$input getNet]
+        set sinks [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set offset [expr {$sinks - $mean}]
+        if {abs($offset) <= $branch_tolerance} continue
+        set arrival [late_arrival $input]
+        set wanted [expr {$arrival - $offset}]
+        if {$offset < 0} {
+            set count [expr {int(round(-$offset / $delay_step))}]
+            if {$count == 0} continue
+            drive_through_buffers $input $input_net $count
+            incr delayed $count
+            puts $report [format "%-48s %4d registers at %6.1f ps: %d delay buffers" $name [llength $times] $sinks $count]
+            continue
+        }
+        # the tap whose arrival plus the wire, and a buffer if the wire is
+        # long, comes nearest to the wanted arrival without passing it by more
+        # than half a step
+        set domain [domain_of $input_net]
+        lassign [iterm_xy $input] x y
+        set best ""
+        dict for {tap entry} $taps {
+            lassign $entry tap_domain tap_arrival points loads
+            if {$tap_domain ne $domain || $tap eq [$input_net getName] || $loads >= $tap_loads} continue
+            if {[$block findNet $tap] eq "NULL"} continue
+            if {$tap_arrival >= $arrival - $delay_step} continue
+            set distance [tcl::mathfunc::min {*}[lmap point $points {
+                expr {double(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / $dbu}
+            }]]
+            if {$distance > $tap_reach} continue
+            set needed [expr {$distance > $slew_reach ? 1 : 0}]
+            set predicted [expr {$tap_arrival + $wire_delay * $distance + $needed * $delay_step}]
+            if {$predicted > $wanted + $delay_step / 2} continue
+            set cost [expr {$wanted - $predicted}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $tap
+                set best_cost $cost
+                set best_predicted $predicted
+                set best_distance $distance
+                set best_needed $needed
+            }
+        }
+        if {$best eq ""} {
+            puts $report [format "%-48s %4d registers at %6.1f ps: no earlier tap within reach" $name [llength $times] $sinks]
+            continue
+        }
+        set count [expr {$best_needed + int(round($best_cost / $delay_step))}]
+        drive_through_buffers $input [$block findNet $best] $count
+        dict set taps $best [lreplace [dict get $taps $best] 3 3 [expr {[lindex [dict get $taps $best] 3] + 1}]]
+        incr moved
+        incr delayed $count
+        puts $report [format "%-48s %4d registers at %6.1f ps: input from %.1f to %s (%.1f um away, %.1f ps), %d buffers" \
+            $name [llength $times] $sinks $arrival $best $best_distance $best_predicted $count]
+    }
+    puts $report "branches moved to an earlier tap: $moved; buffers added on branches: $delayed"
+
+    # Each far pin gets its buffer on its own net. Hung on the net that feeds
+    # its leaf, a gate's pin came 50 ps early, where the leaf drove a long net;
+    # on its own net it comes a little late, and the next round's balance
+    # takes that up. A pin whose branch was just given a buffer beside it is
+    # left alone.
+    set far 0
+    foreach entry $far_pins {
+        lassign $entry iterm slew distance
+        set driver [driver_of [$iterm getNet]]
+        lassign [iterm_xy $iterm] x y
+        lassign [iterm_xy $driver] driver_x driver_y
+        if {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu <= $slew_reach} continue
+        set leaf_name [[$driver getInst] getName]
+        drive_through_buffers $iterm [$iterm getNet] 1
+        incr far
+        puts $report [format "%-48s slew %.1f ps at SS, %.1f um from %s: own buffer" \
+            [pin_name $iterm] $slew $distance $leaf_name]
+    }
+    puts $report "far clock pins given a buffer: $far"
+    flush $report
+}
+
+set report [open [file join $reports_dir clock_eco.txt] w]
+for {set round 1} {$round <= $rounds} {incr round} {
+    puts $report "round $round"
+    puts $report [arrival_line {*}[register_arrivals]]
+    set before [net_pins]
+    set masters [inst_masters]
+    remove_fillers
+    global_route -start_incremental
+    balance $report
+    legalize_changed $masters
+    puts $report "nets routed again: [unroute_touched $before]"
+    flush $report
+    global_route -end_incremental -allow_congestion
+    place_fill
+    route_edit [file join $reports_dir clock_eco_drc.rpt] $report
+    write_db [file join $build_dir clock_eco_$round.odb]
+    read_routed_parasitics clock_eco_$round [file join $build_dir clock_eco_$round.spef]
+}
+puts $report "after $rounds rounds"
+puts $report [arrival_line {*}[register_arrivals]]
+close $report
+write_stage
