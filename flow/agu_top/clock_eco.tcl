@@ -50,8 +50,12 @@ set delay_master BUFx4_ASAP7_75t_L
 set slew_limit 60.0
 set slew_reach 25.0
 set rounds 2
+# the tiles' flops lie about 230 ps (their Liberty insertion delay at SS)
+# behind their clock pins
+set tile_insertion 230.0
 
 proc driver_of {net} {
+    if {$net eq "NULL"} { return NULL }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
@@ -63,8 +67,11 @@ proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
 
 proc clock_input {inst} {
     if {[is_gate $inst]} { return [$inst findITerm CLK] }
+    if {[is_tile $inst]} { return [$inst findITerm clk] }
     return [$inst findITerm A]
 }
+
+proc is_tile {inst} { expr {[[$inst getMaster] getName] eq "agu_tile"} }
 
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
@@ -88,6 +95,7 @@ proc late_arrival {iterm} {
 # port that drives its tree. A branch may only be moved within its domain.
 proc domain_of {net} {
     while {1} {
+        if {$net eq "NULL"} { return "open" }
         if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
         set driver [driver_of $net]
         if {$driver eq "NULL"} { return "undriven [$net getName]" }
@@ -147,10 +155,11 @@ proc new_clock_net {name} {
 # $count buffers in a chain ahead of the pin $iterm, fed by $source
 set added 0
 proc drive_through_buffers {iterm source count} {
-    global added
+    global added block
     lassign [iterm_xy $iterm] x y
     set net $source
     for {set i 0} {$i < $count} {incr i} {
+        while {[$block findInst clock_eco_$added] ne "NULL" || [$block findNet clock_eco_${added}_clk] ne "NULL"} { incr added }
         set name clock_eco_$added
         incr added
         set buffer [new_buffer $name $x $y]
@@ -165,22 +174,43 @@ proc drive_through_buffers {iterm source count} {
     prune $old
 }
 
-# clock buffers left without a load, and their nets, go
+# clock buffers left without a load, and their nets, go once the
+# incremental global route has ended: destroyed while it ran, they crashed the
+# stage. The wiring of the net that fed each one is taken up, and the router
+# follows that net's old guides.
+set orphans {}
 proc prune {net} {
-    while {![llength [$net getBTerms]]} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { return }
+    global orphans
+    if {$net ne "NULL"} { lappend orphans [$net getName] }
+}
+
+proc destroy_orphans {} {
+    global orphans block
+    set count 0
+    foreach name $orphans {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set loaded 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { set loaded 1 }
+            }
+            if {$loaded} break
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![is_buffer $inst] || [$net getSigType] ne "CLOCK"} break
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr count
+            if {$input eq "NULL"} break
+            set wire [$input getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            set net $input
         }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} { return }
-        set inst [$driver getInst]
-        if {![is_buffer $inst] || [$net getSigType] ne "CLOCK"} { return }
-        set input [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        if {$input eq "NULL"} { return }
-        set net $input
     }
+    set orphans {}
+    return $count
 }
 
 # clock sink pins (no buffer inputs) with a high slew and far from their driver
@@ -216,7 +246,7 @@ proc arrival_line {mean arrivals} {
 
 # one round of edits on the timing of the routed wires
 proc balance {report} {
-    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach
+    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach tile_insertion
     lassign [register_arrivals] mean arrivals
     set far_pins [far_pins]
 
@@ -228,6 +258,12 @@ proc balance {report} {
         set branch [branch_of $iterm]
         if {$branch eq "NULL"} continue
         dict lappend branches [$branch getName] $arrival
+    }
+    # each tile is a branch of its own, its flops a tile insertion delay
+    # behind its clock pin
+    foreach inst [$block getInsts] {
+        if {![is_tile $inst]} continue
+        dict set branches [$inst getName] [list [expr {[late_arrival [$inst findITerm clk]] + $tile_insertion}]]
     }
 
     # tap nets: the outputs of the tree's buffers, with their domain, arrival and pins
@@ -246,6 +282,7 @@ proc balance {report} {
     dict for {name times} $branches {
         set inst [$block findInst $name]
         set input [clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
         set input_net [$input getNet]
         set sinks [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set offset [expr {$sinks - $mean}]
@@ -301,23 +338,29 @@ proc balance {report} {
     }
     puts $report "branches moved to an earlier tap: $moved; buffers added on branches: $delayed"
 
-    # Each far pin gets its buffer on its own net. Hung on the net that feeds
-    # its leaf, a gate's pin came 50 ps early, where the leaf drove a long net;
-    # on its own net it comes a little late, and the next round's balance
-    # takes that up. A pin whose branch was just given a buffer beside it is
-    # left alone.
+    # Each far pin gets its buffer on the net that feeds its leaf, or on its
+    # own net behind a gate. Where the leaf drove a long net, the pin then
+    # comes early (50 ps for a gate's pin), which the next round's delay
+    # buffers take up; hung on its own net, a tile's pin came 55 ps late,
+    # which only a tap further up can take back. A pin whose branch was just
+    # given a buffer beside it is left alone.
     set far 0
     foreach entry $far_pins {
         lassign $entry iterm slew distance
         set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL"} continue
         lassign [iterm_xy $iterm] x y
         lassign [iterm_xy $driver] driver_x driver_y
         if {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu <= $slew_reach} continue
-        set leaf_name [[$driver getInst] getName]
-        drive_through_buffers $iterm [$iterm getNet] 1
+        set leaf [$driver getInst]
+        set leaf_name [$leaf getName]
+        set source [$iterm getNet]
+        if {[is_buffer $leaf]} { set source [[$leaf findITerm A] getNet] }
+        set source_name [$source getName]
+        drive_through_buffers $iterm $source 1
         incr far
-        puts $report [format "%-48s slew %.1f ps at SS, %.1f um from %s: own buffer" \
-            [pin_name $iterm] $slew $distance $leaf_name]
+        puts $report [format "%-48s slew %.1f ps at SS, %.1f um from %s: own buffer on %s" \
+            [pin_name $iterm] $slew $distance $leaf_name $source_name]
     }
     puts $report "far clock pins given a buffer: $far"
     flush $report
@@ -336,6 +379,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts $report "nets routed again: [unroute_touched $before]"
     flush $report
     global_route -end_incremental -allow_congestion
+    puts $report "clock buffers left without a load and taken out: [destroy_orphans]"
+    flush $report
     place_fill
     route_edit [file join $reports_dir clock_eco_drc.rpt] $report
     write_db [file join $build_dir clock_eco_$round.odb]
