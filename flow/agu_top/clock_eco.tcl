@@ -43,8 +43,8 @@ set tap_reach 90.0
 set tap_loads 3
 set delay_step 20.0
 set delay_master BUFx4_ASAP7_75t_L
-# a clock pin of a register, gate or tile whose slew at SS exceeds 60 ps and
-# lies more than 25 um from its driver gets a buffer of its own beside it, and
+# a clock pin of a register or gate whose slew at SS exceeds 60 ps and lies
+# more than 25 um from its driver gets a buffer of its own beside it, and
 # a branch tapped further away than that gets at least one buffer at its
 # input. Two rounds: the second starts from the first one's routed wires.
 set slew_limit 60.0
@@ -223,7 +223,7 @@ proc far_pins {} {
         if {$driver eq "NULL"} continue
         lassign [iterm_xy $driver] driver_x driver_y
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]]} continue
+            if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]] || [is_tile [$iterm getInst]]} continue
             set slew [get_property [get_pins [pin_name $iterm]] slew_max]
             if {$slew <= $slew_limit} continue
             lassign [iterm_xy $iterm] x y
@@ -266,14 +266,17 @@ proc balance {report} {
         dict set branches [$inst getName] [list [expr {[late_arrival [$inst findITerm clk]] + $tile_insertion}]]
     }
 
-    # tap nets: the outputs of the tree's buffers, with their domain, arrival and pins
+    # tap nets: the outputs of the tree's buffers, with their domain, the
+    # earliest arrival on them and each pin's place and arrival. A new load
+    # joins the net near one of its pins and sees that pin's arrival, which
+    # far from the driver can be 150 ps after the driver's.
     set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [driver_of $net]
         if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
         set points {}
-        foreach iterm [$net getITerms] { lappend points [iterm_xy $iterm] }
+        foreach iterm [$net getITerms] { lappend points [list {*}[iterm_xy $iterm] [late_arrival $iterm]] }
         dict set taps [$net getName] [list [domain_of $net] [late_arrival $driver] $points 0]
     }
 
@@ -308,20 +311,22 @@ proc balance {report} {
             if {$tap_domain ne $domain || $tap eq [$input_net getName] || $loads >= $tap_loads} continue
             if {[$block findNet $tap] eq "NULL"} continue
             if {$tap_arrival >= $arrival - $delay_step} continue
-            set distance [tcl::mathfunc::min {*}[lmap point $points {
-                expr {double(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / $dbu}
-            }]]
-            if {$distance > $tap_reach} continue
-            set needed [expr {$distance > $slew_reach ? 1 : 0}]
-            set predicted [expr {$tap_arrival + $wire_delay * $distance + $needed * $delay_step}]
-            if {$predicted > $wanted + $delay_step / 2} continue
-            set cost [expr {$wanted - $predicted}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $tap
-                set best_cost $cost
-                set best_predicted $predicted
-                set best_distance $distance
-                set best_needed $needed
+            foreach point $points {
+                lassign $point point_x point_y point_arrival
+                if {$point_arrival >= $arrival - $delay_step} continue
+                set distance [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
+                if {$distance > $tap_reach} continue
+                set needed [expr {$distance > $slew_reach ? 1 : 0}]
+                set predicted [expr {$point_arrival + $wire_delay * $distance + $needed * $delay_step}]
+                if {$predicted > $wanted + $delay_step / 2} continue
+                set cost [expr {$wanted - $predicted}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $tap
+                    set best_cost $cost
+                    set best_predicted $predicted
+                    set best_distance $distance
+                    set best_needed $needed
+                }
             }
         }
         if {$best eq ""} {
@@ -341,9 +346,10 @@ proc balance {report} {
     # Each far pin gets its buffer on the net that feeds its leaf, or on its
     # own net behind a gate. Where the leaf drove a long net, the pin then
     # comes early (50 ps for a gate's pin), which the next round's delay
-    # buffers take up; hung on its own net, a tile's pin came 55 ps late,
-    # which only a tap further up can take back. A pin whose branch was just
-    # given a buffer beside it is left alone.
+    # buffers take up. A pin whose branch was just given a buffer beside it
+    # is left alone. The tiles' pins are not taken: a buffer beside them came
+    # 55 ps late on their own net and 44 ps late one level up, at the end of
+    # 300 um of wire either way.
     set far 0
     foreach entry $far_pins {
         lassign $entry iterm slew distance
