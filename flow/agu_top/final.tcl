@@ -1,6 +1,6 @@
 source flow/common/flow.tcl
 
-read_stage eco
+read_stage route_fix
 
 # fill and repair cells on the supplies, and a legal placement
 check_supplies

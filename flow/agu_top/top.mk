@@ -1,4 +1,4 @@
-.PHONY: clean-top cts-top route-top clock-eco-top eco-top final-top gds-top views-top picture-top
+.PHONY: clean-top cts-top route-top clock-eco-top eco-top route-fix-top final-top gds-top views-top picture-top
 
 # views of the hardened tile
 TOP_TILE_LEF ?= $(TILE)/views/agu_tile.lef
@@ -73,9 +73,16 @@ $(TOP)/eco.sha: $(TOP)/clock_eco.odb FORCE
 $(TOP)/eco.odb: $(TOP)/eco.sha
 	$(call openroad_stage,agu_top,eco,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
 
+# routing markers left by the ECO, routed again
+$(TOP)/route_fix.sha: $(TOP)/eco.odb FORCE
+	$(call content_stamp,$@,$(TOP)/eco.odb $(TOP)/reports/eco_drc.rpt flow/agu_top/route_fix.tcl flow/agu_top/eco_common.tcl flow/common/flow.tcl)
+
+$(TOP)/route_fix.odb: $(TOP)/route_fix.sha
+	$(call openroad_stage,agu_top,route_fix,NUM_CORES=$(TOP_ROUTE_CORES))
+
 # the final database, with its DEF and netlist, under the names that sign-off reads
-$(TOP)/final.sha: $(TOP)/eco.odb FORCE
-	$(call content_stamp,$@,$(TOP)/eco.odb flow/agu_top/final.tcl flow/common/flow.tcl)
+$(TOP)/final.sha: $(TOP)/route_fix.odb FORCE
+	$(call content_stamp,$@,$(TOP)/route_fix.odb flow/agu_top/final.tcl flow/common/flow.tcl)
 
 $(TOP)/6_final.odb: $(TOP)/final.sha
 	$(call openroad_stage,agu_top,final)
@@ -119,6 +126,7 @@ cts-top: $(TOP)/cts.odb
 route-top: $(TOP)/route.odb
 clock-eco-top: $(TOP)/clock_eco.odb
 eco-top: $(TOP)/eco.odb
+route-fix-top: $(TOP)/route_fix.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 views-top: $(TOP_VIEWS)
