@@ -344,7 +344,10 @@ one is fed from an earlier net of the same tree within 90 um, with buffers to
 make up the difference. A clock pin of a register, gate or tile with more than
 60 ps of slew at SS and more than 25 um from its driver gets a buffer of its
 own beside it. The touched nets are routed again, and the stage runs twice, the
-second time on the first one's extracted wires.
+second time on the first one's extracted wires. A tap is judged by the
+arrival at the pin where the new wire joins it, not at its driver. The tiles'
+pins are balanced but get no buffer of their own, which came 44 to 55 ps
+late at the end of their 300 um wires (run record R11).
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
@@ -438,7 +441,7 @@ outlines follow from the utilization figures above:
 level      die                          area         utilization
 =========  ===========================  ===========  ==============================
 tile       73.872 x 57.780 um           4,268 um2    58.6% routed (R06), limit 60%
-top        652.320 x 142.560 um         92,995 um2   51.9% routed (R10), limit 52%
+top        652.320 x 142.560 um         92,995 um2   52.1% routed (R11), limit 52%
 =========  ===========================  ===========  ==============================
 
 Bus channel

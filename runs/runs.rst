@@ -37,6 +37,12 @@ R10 B  agu_top     global route 5   -182.5    -11,362   n/a        56        n/a
 R10 B  agu_top     global route     -143.2    -7,270    n/a        0         n/a    n/a
 R10 B  agu_top     repair at GR     -383.6    -40,680   -33.7      0         n/a    n/a
 R10 B  agu_top     sign-off         -149.2    -9,339    5.4 (FF)   0         0      6,547
+R11    agu_top     placement        0 (+104)  0         8.0        0         n/a    5,243
+R11    agu_top     clock tree       0 (+21)   0         9.8        n/a       n/a    n/a
+R11    agu_top     global route     -114.3    -2,123    n/a        0         n/a    n/a
+R11    agu_top     repair at GR     -148.1    -5,344    -9.7       0         n/a    n/a
+R11    agu_top     ECO, 1st round   -65.1     -463      -5.2       n/a       196    n/a
+R11    agu_top     sign-off         -36.1     -897      -2.0 (FF)  0         0      6,711
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
@@ -48,7 +54,10 @@ routing, R09 top with the taller south strip, scan order by clock gate and
 next-state trees (runs A and C), R10 top with the taller bus channel, spread
 placement and the ECO stage (run A at density 0.55, run B the flow's; a
 "global route 5" row stopped after five rip-up rounds, the others ran twenty;
-the hold figure at repair counts 30 ps of extra margin at the tiles). From R08 on, clock-tree and global-route
+the hold figure at repair counts 30 ps of extra margin at the tiles), R11 top
+with a slew limit at the tiles' pins, the clock stage after routing, the ECO
+in two rounds and the route fix (the ECO row is extracted, its DRC the
+router's markers). From R08 on, clock-tree and global-route
 rows have propagated clocks, and the overflow of a placement row is that of
 the place stage's own global route. The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the

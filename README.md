@@ -9,16 +9,18 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top routed](runs/img/r10_top_final.png)
+![agu_top routed](runs/img/r11_top_final.png)
 
 The unit is **not signed off**. The tile `agu_tile` is signed off at 1.0 GHz
-(`SIGNOFF PASS`, run record R06). The top `agu_top` is routed with no
-routing, DRC or LVS violation and within its IR budget (R10), but its whole
-sign-off run ends open: setup misses by 149 ps at SS on 164 endpoints, the
-port registers of the queue, skid and descriptor control are clocked up to
-177 ps after the mean against 50, clock slew is over its limit on 12 pins and
-slew on 10. Hold is met at every corner. Every open item is listed with its
-figure in `signoff/pending`.
+(`SIGNOFF PASS`, run record R06, rebuilt bit for bit from a clean checkout in
+R11). The top `agu_top` is routed with no routing, DRC or LVS violation,
+within its IR budget, and its clock checks (port skew 28.7 ps against 50,
+clock slew 59.8 ps against 60) and electrical checks pass (R11). Its whole
+sign-off run ends open on slack: setup misses by 36.1 ps at SS on 62
+endpoints, from the low descriptor macro to three tiles' inputs, and hold
+by 2.0 ps at FF on one input port path. The floorplan check reads 52.1%
+utilization against 52%. Every open item is listed with its figure in
+`signoff/pending`.
 
 The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
 top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
@@ -27,18 +29,19 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: -149.2 ps (164 endpoints), both routed and extracted | R06, R10 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: met at every corner | R06, R10 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: -36.1 ps (62 endpoints), both routed and extracted | R06, R11 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: +4.4 ps at SS, -2.0 ps at FF on one input port path | R06, R11 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.2 ps spread, routed | R06 |
-| utilization | tile 60%, top 52% | tile 58.6% routed; top 50.3% placed, 51.9% routed | R06, R10 |
-| channels between tiles | at most 10 um | 6.05 um, kept free of cells | R10 |
-| SLVT share | at most 35% a level | tile 10.7%, top 3.9%, routed | R06, R10 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top VDD 2.32%, VSS 2.42% | R06, R10 |
-| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R06, R10 |
-| routing, DRC and LVS | no violation | both levels clean; the top's DRC deck ran on 198 of its 990 windows | R06, R10 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 50.3% placed, 52.1% routed (over) | R06, R11 |
+| channels between tiles | at most 10 um | 6.05 um, kept free of cells | R11 |
+| SLVT share | at most 35% a level | tile 10.7%, top 3.8%, routed | R06, R11 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top VDD 1.86%, VSS 1.69% | R06, R11 |
+| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R06, R11 |
+| routing, DRC and LVS | no violation | both levels clean; the top's DRC deck ran on 198 of its 990 windows | R06, R11 |
+| top clock port skew and clock slew | 50 ps, 60 ps at TT | 28.7 ps, 59.8 ps | R11 |
 | cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,774 (synthesis) | R01, R07 |
 
 The figures come from the run records in `runs/`; the benches' figures come
@@ -70,14 +73,17 @@ top, and the project's own checks on the final databases: floorplan and scan
 targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
 of both levels together and the clock tree across the hierarchy. Its top
-steps have run on the R10 databases and its tile steps on the R06 database,
-but not yet as one `make signoff` from a clean build. `make handoff` collects each level's GDS, LEF,
+steps ran as one `make signoff` from a clean checkout of the R10 flow (R11:
+2 h 45 min on eight threads, 13 steps passed, flat timing and the clock-tree
+check failed); the R11 flow's top steps ran on its own databases. `make handoff` collects each level's GDS, LEF,
 Liberty for each corner, netlist, SPEF and constraints, with the stage-balance
 and fanout reports, in `build/handoff/`.
 
 Other targets: `make place-tile`, `make final-tile gds-tile views-tile`,
-`make place-top`, `make route-top`, `make eco-top` (repair on extracted
-parasitics, from which the final database is written), `make gds-top views-top`, `make bench`,
+`make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
+balanced again on extracted parasitics), `make eco-top` (repair on extracted
+parasitics, in two rounds, from which the final database is written),
+`make gds-top views-top`, `make bench`,
 `make early`, and each own check by name (`make check-flat-timing`,
 `make check-clock-tree`, `make check-scan-top` and the others in
 `flow/common/checks.mk`). `build/` holds every generated file and is never
