@@ -142,7 +142,12 @@ signoff/agu_top.toml``, 1,787 s) ended ``SIGNOFF FAIL``: 25 passed; failed
 clocks and electrical, only because their pending rows had gone stale, and
 levels, because the tile's layout stream had been written again since the
 tile's own sign-off run (its databases were rebuilt equal byte for byte);
-open slack and record. The tile's sign-off run was then repeated on it. Figures of the run:
+open slack and record. The tile's sign-off run was then repeated on it
+(``SIGNOFF PASS``, 28 passed), the stale rows were taken out of the pending
+list, and a recheck of the changed groups (``--only
+lock,levels,slack,clocks,electrical,record``, its own output folder) ended
+``SIGNOFF PARTIAL``: lock, electrical, clocks (16 of 16) and levels pass,
+slack and record stay open under their pending rows. Figures of the run:
 
 ==============================  =====================================================
 figure                          R11 (R10)
