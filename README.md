@@ -82,7 +82,9 @@ and fanout reports, in `build/handoff/`.
 Other targets: `make place-tile`, `make final-tile gds-tile views-tile`,
 `make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
 balanced again on extracted parasitics), `make eco-top` (repair on extracted
-parasitics, in two rounds, from which the final database is written),
+parasitics, in two rounds), `make route-fix-top` (the nets that the ECO's
+routing left markers on, routed again; the final database is written from
+it),
 `make gds-top views-top`, `make bench`,
 `make early`, and each own check by name (`make check-flat-timing`,
 `make check-clock-tree`, `make check-scan-top` and the others in
