@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: 73.872 x 57.780 um from the tile's 60% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4268.4

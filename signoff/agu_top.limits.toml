@@ -66,3 +66,8 @@ min = 1.0
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 22
+
+# outline fixed at RTL freeze: 652.320 x 142.560 um from the top's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 92995.0
