@@ -20,4 +20,101 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_flow_constraints
 
-write_timing_model -library_name agu_tile_$kit_corner -cell_name agu_tile [file join $build_dir views agu_tile_$kit_corner.lib]
+# A view holds one value an arc, taken at one slew at each port, and
+# write_timing_model sets every set_timing_derate aside while it times the
+# block. With neither, a descriptor input's first buffer was timed at 0 ps of
+# slew instead of the 153 ps that the broadcast delivers at SS, the tile's OCV
+# was left out, and the view read 31 ps kinder than flat timing (run record
+# R12). So the delays are annotated with the derate, and each port gets the
+# slew of the routed top of R12: data ports the median over the eight tiles'
+# pins, the clock the end of the tiles' range (24 to 206 ps at SS) that is
+# pessimistic for the check that the corner serves, setup at SS and TT and
+# hold at FF. The input arcs and the clock to output arcs want opposite ends,
+# so they are written in two runs. For hold, clock to output also takes the
+# early delays, since a view has only one.
+set slews [dict get {
+    SS {descriptor 136 lane 34 control 105 inputs_clock 24 outputs_clock 206}
+    TT {descriptor 92 lane 22 control 86 inputs_clock 17 outputs_clock 198}
+    FF {descriptor 67 lane 16 control 68 inputs_clock 195 outputs_clock 13}
+} $kit_corner]
+set check [dict get {SS setup TT setup FF hold} $kit_corner]
+set_input_transition [dict get $slews descriptor] [get_ports {in_base* in_stride* in_booth* in_records* in_swizzle in_raw in_index_shift* in_elem_shift*}]
+set_input_transition [dict get $slews lane] [get_ports {in_index* in_offset* in_mask* in_imm* in_soffset* scan_in*}]
+set_input_transition [dict get $slews control] [get_ports {hold in_valid rst_n scan_en}]
+
+# delays scaled by the constraints' 0.95 early and 1.05 late, or early alone
+proc write_side {side clock_slew late_scale} {
+    global build_dir kit_corner
+    sta::remove_delay_slew_annotations
+    set_input_transition $clock_slew [get_ports clk]
+    file mkdir [file join $build_dir model]
+    set sdf [file join $build_dir model agu_tile_${kit_corner}_$side.sdf]
+    write_sdf -no_timestamp -no_version -digits 4 $sdf
+    set file [open $sdf]
+    set lines [split [read $file] \n]
+    close $file
+    set derated {}
+    foreach line $lines {
+        if {[regexp {\((IOPATH|INTERCONNECT) } $line]} {
+            while {[regexp -indices {\(([-0-9.]+)::([-0-9.]+)\)} $line span early late]} {
+                set early [expr {[string range $line {*}$early] * 0.95}]
+                set late [expr {$late_scale eq "early" ? $early : [string range $line {*}$late] * 1.05}]
+                set line [string replace $line {*}$span [format "<%.4f::%.4f>" $early $late]]
+            }
+            set line [string map {< ( > )} $line]
+        }
+        lappend derated $line
+    }
+    set file [open $sdf w]
+    puts -nonewline $file [join $derated \n]
+    close $file
+
+    # the kit's cells carry no sdf_cond, so their conditional arcs can't be
+    # annotated. each keeps its own delay, and the unconditional arc beside
+    # it, which is the slowest, carries the derate.
+    suppress_message STA 191
+    read_sdf $sdf
+    unsuppress_message STA 191
+
+    set lib [file join $build_dir model agu_tile_${kit_corner}_$side.lib]
+    write_timing_model -library_name agu_tile_$kit_corner -cell_name agu_tile $lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+# pin groups of a written view, by name
+proc pin_groups {text} {
+    set groups {}
+    set name ""
+    foreach line [split $text \n] {
+        if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} { set body {} }
+        if {$name ne ""} {
+            lappend body $line
+            if {$line eq "    \}"} {
+                dict set groups $name [join $body \n]
+                set name ""
+            }
+        }
+    }
+    return $groups
+}
+
+set inputs_text [write_side inputs [dict get $slews inputs_clock] late]
+set outputs_text [write_side outputs [dict get $slews outputs_clock] [expr {$check eq "hold" ? "early" : "late"}]]
+
+# input pins from the first run, output pins from the second
+set view $inputs_text
+set outputs [pin_groups $outputs_text]
+set replaced 0
+dict for {name group} [pin_groups $inputs_text] {
+    if {![string match "*direction : output;*" $group]} continue
+    set at [string first $group $view]
+    set view [string replace $view $at [expr {$at + [string length $group] - 1}] [dict get $outputs $name]]
+    incr replaced
+}
+if {!$replaced} { error "no output pin found in the written view" }
+set file [open [file join $build_dir views agu_tile_$kit_corner.lib] w]
+puts -nonewline $file $view
+close $file
