@@ -156,21 +156,77 @@ early-top: $(TOP)/synth.v $(TILE_VIEWS)
 early: early-tile early-top
 
 # hand-off to chip integration: layout, abstract, timing views, netlist,
-# parasitics and constraints of each level, with the stage-balance and
-# fanout reports of the final databases. a failing report is still handed
-# over, with its FAIL line.
+# parasitics and constraints of each level, with the stage-balance and fanout
+# reports, from the final databases as they stand. nothing is rebuilt, so a
+# missing input stops the hand-off.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS := $(BUILD)/handoff_logs
+HANDOFF_LEVELS := agu_tile agu_top
+HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+HANDOFF_TILE_DB ?= $(TILE)/6_final.odb
+HANDOFF_TOP_DB ?= $(TOP)/6_final.odb
 
-handoff: $(TILE)/6_final.gds $(TILE_VIEWS) $(TOP)/6_final.gds $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/agu_tile $(HANDOFF)/agu_top
-	for level in agu_tile agu_top; do \
-	  cp $(BUILD)/$$level/6_final.gds $(BUILD)/$$level/6_final.v $(BUILD)/$$level/views/*.lef \
-	    $(BUILD)/$$level/views/*.lib $(BUILD)/$$level/views/*.spef constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
+# parasitics come from the sign-off run's own extraction, because its timing
+# figures rest on exactly those files. that run must have read the database
+# that is handed over. ASAP7 has one set of extraction rules, so the three
+# corners' files hold the same extraction.
+HANDOFF_INPUTS := $(HANDOFF_TILE_DB) $(HANDOFF_TOP_DB) $(foreach level,$(HANDOFF_LEVELS),\
+	$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/views/$(level).lef \
+	$(SIGNOFF_OUT)/$(level)/layout/final.odb \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+
+# report $(1) from command $(3). a figure that misses its target, the FAIL
+# line $(2), is handed over with that line first. any other failure, such as
+# a crash or a missing verdict, stops the hand-off.
+define handoff_report
+	@$(3) > $(1).log 2>&1; status=$$?; \
+	verdict=$$(tail -n 1 $(1).log); miss='$(2)'; \
+	if [ $$status -eq 0 ] && [[ "$$verdict" == "pass  "* ]]; then verdict="PASS$${verdict#pass}"; \
+	elif [ $$status -ne 0 ] && [[ "$$verdict" =~ $$miss ]]; then :; \
+	else echo "handoff: $(1) not produced, exit status $$status"; tail -n 20 $(1).log; exit 1; fi; \
+	{ echo "$$verdict"; cat $(1).log; } > $(1) && rm $(1).log && echo "$(1): $$verdict"
+endef
+
+handoff:
+	@missing=""; \
+	for file in $(HANDOFF_INPUTS); do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing$$missing"; exit 1; fi
+	@for level in $(HANDOFF_LEVELS); do \
+	  cmp -s $(BUILD)/$$level/6_final.odb $(SIGNOFF_OUT)/$$level/layout/final.odb || \
+	    { echo "handoff: $(SIGNOFF_OUT)/$$level was signed off on another database than $(BUILD)/$$level/6_final.odb"; exit 1; }; \
 	done
-	-$(MAKE) --no-print-directory check-balance CHECKS_TILE_DB=$(TILE)/6_final.odb > $(HANDOFF)/agu_tile/stage_balance.txt
-	-$(MAKE) --no-print-directory check-fanout-tile CHECKS_TILE_DB=$(TILE)/6_final.odb > $(HANDOFF)/agu_tile/register_fanout.txt
-	-$(MAKE) --no-print-directory check-fanout-top CHECKS_TOP_DB=$(TOP)/6_final.odb > $(HANDOFF)/agu_top/register_fanout.txt
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
+
+# layout, abstract, netlist, views and parasitics
+	set -e; for level in $(HANDOFF_LEVELS); do \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	done
+
+# self-contained constraints, one file a mode
+	@set -e; for level in $(HANDOFF_LEVELS); do \
+	  database=$$([ $$level = agu_tile ] && echo $(HANDOFF_TILE_DB) || echo $(HANDOFF_TOP_DB)); \
+	  for mode in func shift; do \
+	    echo "handoff: $$level $$mode constraints"; \
+	    env LEVEL=$$level STAGE=handoff BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) MODE=$$mode HANDOFF=$(HANDOFF) HANDOFF_DB=$$database \
+	      $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_sdc.tcl \
+	      > $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+
+# stage-balance and fanout reports
+	$(call handoff_report,$(HANDOFF)/agu_tile/stage_balance.txt,^FAIL  stages spread over [0-9.]+ ps,\
+	  $(CHECK_ENV) CHECK_DB=$(HANDOFF_TILE_DB) CHECK_SDC=constraints/agu_tile_func.sdc $(CHECK_OPENROAD) scripts/stage_balance.tcl)
+	$(call handoff_report,$(HANDOFF)/agu_tile/register_fanout.txt,^FAIL  [0-9]+ of [0-9]+ registers drive more than [0-9]+ sinks,\
+	  $(CHECK_ENV) CHECK_DB=$(HANDOFF_TILE_DB) $(CHECK_OPENROAD) scripts/register_fanout.tcl)
+	$(call handoff_report,$(HANDOFF)/agu_top/register_fanout.txt,^FAIL  [0-9]+ of [0-9]+ registers drive more than [0-9]+ sinks,\
+	  $(CHECK_ENV) CHECK_DB=$(HANDOFF_TOP_DB) $(CHECK_OPENROAD) scripts/register_fanout.tcl)
 
 # whole sign-off runs, the tile's first, since the top reads its result
 signoff-tile: $(TILE)/6_final.gds $(TILE_VIEWS) $(TILE)/final.png
