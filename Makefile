@@ -163,15 +163,13 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(BUILD)/handoff_logs
 HANDOFF_LEVELS := agu_tile agu_top
 HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
-HANDOFF_TILE_DB ?= $(TILE)/6_final.odb
-HANDOFF_TOP_DB ?= $(TOP)/6_final.odb
 
 # parasitics come from the sign-off run's own extraction, because its timing
 # figures rest on exactly those files. that run must have read the database
 # that is handed over. ASAP7 has one set of extraction rules, so the three
 # corners' files hold the same extraction.
-HANDOFF_INPUTS := $(HANDOFF_TILE_DB) $(HANDOFF_TOP_DB) $(foreach level,$(HANDOFF_LEVELS),\
-	$(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/views/$(level).lef \
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),\
+	$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/views/$(level).lef \
 	$(SIGNOFF_OUT)/$(level)/layout/final.odb \
 	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
 
@@ -198,6 +196,19 @@ handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF_LOGS) $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS))
 
+# the kit's clock gates carry a condition on their clock arc with which sta
+# and openroad, once scan_en is held at 1, clock no gated register, so the
+# shift mode loses most of its paths. the hand-off gets the kit's sequential
+# Liberty without that condition, and its SDC and check read that copy.
+	@mkdir -p $(HANDOFF)/liberty
+	@set -e; for file in $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib*; do \
+	  copy=$(HANDOFF)/liberty/$$(basename $$file .gz); \
+	  zcat -f $$file | awk '!(previous ~ /timing_type : combinational_fall;/ && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { print } { previous = $$0 }' > $$copy; \
+	  removed=$$(( $$(zcat -f $$file | wc -l) - $$(wc -l < $$copy) )); \
+	  test $$removed -gt 0 || { echo "handoff: no clock gate condition in $$file"; exit 1; }; \
+	  echo "handoff: $$copy, $$removed clock gate conditions removed"; \
+	done
+
 # layout, abstract, netlist, views and parasitics
 	set -e; for level in $(HANDOFF_LEVELS); do \
 	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -211,10 +222,9 @@ handoff:
 
 # self-contained constraints, one file a mode
 	@set -e; for level in $(HANDOFF_LEVELS); do \
-	  database=$$([ $$level = agu_tile ] && echo $(HANDOFF_TILE_DB) || echo $(HANDOFF_TOP_DB)); \
 	  for mode in func shift; do \
 	    echo "handoff: $$level $$mode constraints"; \
-	    env LEVEL=$$level STAGE=handoff BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) MODE=$$mode HANDOFF=$(HANDOFF) HANDOFF_DB=$$database \
+	    env LEVEL=$$level STAGE=handoff BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) MODE=$$mode HANDOFF=$(HANDOFF) HANDOFF_DB=$(BUILD)/$$level/6_final.odb \
 	      $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_sdc.tcl \
 	      > $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$${level}_$$mode.log; exit 1; }; \
 	  done; \
@@ -222,11 +232,11 @@ handoff:
 
 # stage-balance and fanout reports
 	$(call handoff_report,$(HANDOFF)/agu_tile/stage_balance.txt,^FAIL  stages spread over [0-9.]+ ps,\
-	  $(CHECK_ENV) CHECK_DB=$(HANDOFF_TILE_DB) CHECK_SDC=constraints/agu_tile_func.sdc $(CHECK_OPENROAD) scripts/stage_balance.tcl)
+	  $(CHECK_ENV) CHECK_DB=$(TILE)/6_final.odb CHECK_SDC=constraints/agu_tile_func.sdc $(CHECK_OPENROAD) scripts/stage_balance.tcl)
 	$(call handoff_report,$(HANDOFF)/agu_tile/register_fanout.txt,^FAIL  [0-9]+ of [0-9]+ registers drive more than [0-9]+ sinks,\
-	  $(CHECK_ENV) CHECK_DB=$(HANDOFF_TILE_DB) $(CHECK_OPENROAD) scripts/register_fanout.tcl)
+	  $(CHECK_ENV) CHECK_DB=$(TILE)/6_final.odb $(CHECK_OPENROAD) scripts/register_fanout.tcl)
 	$(call handoff_report,$(HANDOFF)/agu_top/register_fanout.txt,^FAIL  [0-9]+ of [0-9]+ registers drive more than [0-9]+ sinks,\
-	  $(CHECK_ENV) CHECK_DB=$(HANDOFF_TOP_DB) $(CHECK_OPENROAD) scripts/register_fanout.tcl)
+	  $(CHECK_ENV) CHECK_DB=$(TOP)/6_final.odb $(CHECK_OPENROAD) scripts/register_fanout.tcl)
 
 # whole sign-off runs, the tile's first, since the top reads its result
 signoff-tile: $(TILE)/6_final.gds $(TILE_VIEWS) $(TILE)/final.png

@@ -6,8 +6,20 @@ set source_sdc constraints/${level}_$mode.sdc
 set output [file join $handoff_dir ${level}_$mode.sdc]
 
 # every corner in one session, so that the helper picks the reference
-# register nearest the mean clock arrival at all three together
-read_libraries {slow typical fast}
+# register nearest the mean clock arrival at all three together. the
+# sequential cells come from the hand-off's own copy, whose clock gates
+# stay clocked in the shift mode.
+source [file join $platform_dir liberty_suppressions.tcl]
+suppress_message STA 1111
+define_corners slow typical fast
+foreach name {slow typical fast} {
+    foreach library [corner_libraries [dict get $corners $name]] {
+        if {[string match *_SEQ_* $library]} {
+            set library [file join $::env(HANDOFF) liberty [regsub {\.gz$} [file tail $library] {}]]
+        }
+        read_liberty -corner $name $library
+    }
+}
 if {$level eq "agu_top"} {
     dict for {name kit} $corners {
         read_liberty -corner $name [file join $platform_dir lib NLDM fakeram7_128x64.lib]
