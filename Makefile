@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE test signoff signoff-tile signoff-top handoff bench early check-floorplan synth-tile place-tile views-tile flow-tile \
+.PHONY: FORCE test signoff signoff-tile signoff-top handoff handoff-check bench early check-floorplan synth-tile place-tile views-tile flow-tile \
 	report-tile cts-tile route-tile final-tile gds-tile picture-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
 
 include flow/common/flow.mk
@@ -237,6 +237,32 @@ handoff:
 	  $(CHECK_ENV) CHECK_DB=$(TILE)/6_final.odb $(CHECK_OPENROAD) scripts/register_fanout.tcl)
 	$(call handoff_report,$(HANDOFF)/agu_top/register_fanout.txt,^FAIL  [0-9]+ of [0-9]+ registers drive more than [0-9]+ sinks,\
 	  $(CHECK_ENV) CHECK_DB=$(TOP)/6_final.odb $(CHECK_OPENROAD) scripts/register_fanout.tcl)
+
+# the hand-off read back in a fresh sta session from its own files and the
+# kit's Liberty, against the sign-off run's worst slacks. the tolerance
+# covers the reference register: the hand-off SDC names the one nearest the
+# mean at all three corners together, the sign-off one for each corner.
+HANDOFF_TOLERANCE_PS := 2.0
+
+handoff-check:
+	@mkdir -p $(HANDOFF_LOGS)
+	@rm -f $(HANDOFF_LOGS)/comparison.txt
+	@status=0; \
+	for level in $(HANDOFF_LEVELS); do \
+	  for mode in func shift; do \
+	    for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	      log=$(HANDOFF_LOGS)/timing_$${level}_$${mode}_$$corner.log; \
+	      env LEVEL=$$level MODE=$$mode CORNER=$$corner SLOW_CORNER=$(SLOW_CORNER) HANDOFF=$(HANDOFF) \
+	        SIGNOFF_REPORTS=$(SIGNOFF_OUT) TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) \
+	        $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_timing.tcl > $$log 2>&1 || status=1; \
+	      if ! grep -E '^(pass|FAIL)  ' $$log >> $(HANDOFF_LOGS)/comparison.txt; then \
+	        echo "FAIL  $$level $$mode $$corner: no figures, see $$log" >> $(HANDOFF_LOGS)/comparison.txt; status=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	cat $(HANDOFF_LOGS)/comparison.txt; \
+	exit $$status
 
 # whole sign-off runs, the tile's first, since the top reads its result
 signoff-tile: $(TILE)/6_final.gds $(TILE_VIEWS) $(TILE)/final.png
