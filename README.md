@@ -79,9 +79,20 @@ off the tile and routed the top, the second stopped at the clock stage's
 crash and the third at the final stage's power-grid check, both recorded and
 fixed in R12, and the fourth ran the top from its ECO stage on (5,837 s).
 The tile's sign-off and 11 of the other 14 steps passed; the top's sign-off
-run, flat timing and the clock-tree check failed. `make handoff` collects each level's GDS, LEF,
-Liberty for each corner, netlist, SPEF and constraints, with the stage-balance
-and fanout reports, in `build/handoff/`.
+run, flat timing and the clock-tree check failed.
+
+    make handoff handoff-check
+
+collects, after `make signoff` and without rebuilding anything, each level's
+GDS, LEF, Liberty for each corner, netlist, the sign-off run's SPEF and one
+self-contained SDC a mode in `build/handoff/`, with the stage-balance and
+fanout reports, whose first line says PASS or FAIL. A missing input or a
+report that can't be produced stops it. `make handoff-check` times the
+hand-off netlist, SPEF and SDC of each level in a fresh `sta` session with
+only the kit's Liberty (the sequential cells from the hand-off's copy, whose
+clock gates stay clocked in the shift mode), the SRAM models and the tile's
+views, and fails where its worst setup or hold slack differs from the
+sign-off run's by more than 2 ps. The Lupine-AGU integration notes describe the views for the chip team.
 
 Other targets: `make place-tile`, `make final-tile gds-tile views-tile`,
 `make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
@@ -102,6 +113,7 @@ committed.
 | `doc/specification.rst` | function, pipeline, policies, clocking, floorplan, sizes |
 | `doc/interface.rst` | ports, registers and cycle-level rules |
 | `doc/design_review.rst` | review findings with their fixes and tests |
+| `doc/integration.rst` | outline, pins, power, clocks, resets, scan, budgets and views for chip integration |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | top and tile testbenches |
