@@ -34,9 +34,8 @@ Lane ``l``'s ``op_index``, ``op_offset`` and ``op_mask`` pins lie directly
 under tile ``l/4``, and the other south pins are near the centre. The south
 pins reach 0.24 um into the die and the north and west pins 0.084 um, so the
 neighbours can abut the macro on the south and north edges with their own
-pins facing these. The register file
-must drive the south pins and the L1 must take the request port on the north
-edge within the port budgets below.
+pins facing these. The register file must drive the south pins and the L1
+must take the request port on the north edge within the port budgets below.
 
 Power
 -----
@@ -228,9 +227,12 @@ The ASAP7 kit has one set of extraction rules, so the three SPEF files hold
 the same extraction. ``make handoff-check`` reads each level's hand-off
 netlist, SPEF and SDC in a fresh ``sta`` session, with only the kit's Liberty
 (the sequential part from ``liberty/``), the SRAM models and the tile's
-hand-off views. It compares the worst setup
-slack at SS and the worst hold slack at SS and FF, in both modes, with the
-sign-off run's figures, and fails on a difference of more than 2 ps.
+hand-off views. It compares the worst setup slack at SS and the worst hold
+slack at SS and FF, in both modes, with the sign-off run's figures, and fails
+on a difference of more than 2 ps. On R12 every figure agreed within 1.1 ps.
+The largest difference is the top's hold at FF, because the hand-off SDC
+names one reference register for all three corners and the sign-off run one
+for each corner.
 
 Open items
 ----------
