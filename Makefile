@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE test signoff signoff-tile signoff-top handoff bench early check-floorplan synth-tile place-tile views-tile flow-tile \
-	report-tile cts-tile route-tile final-tile gds-tile picture-tile synth-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
+	report-tile cts-tile route-tile final-tile gds-tile picture-tile views-placed-tile synth-top gplace-top place-top check-floorplan-top bench-tile bench-top early-tile early-top clean-tile
 
 include flow/common/flow.mk
 
@@ -93,18 +93,30 @@ $(TILE)/reports/%.rpt: $(TILE)/reports/%.sha
 	$(call openroad_stage,agu_tile,report,REPORT_STAGE=$*)
 	@mv $(TILE)/logs/report.log $(TILE)/logs/report_$*.log
 
-# views for the top, one openroad session a corner
-TILE_VIEWS := $(TILE)/views/agu_tile.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TILE)/views/agu_tile_$(corner).lib)
+# views for the top, one openroad session a corner. the routed tile's views in
+# views/ serve sign-off and hand-off. CI writes views_placed/ from the placed
+# tile, with estimated parasitics and ideal clocks, and synthesizes and places
+# the top against those.
+TILE_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+TILE_VIEWS := $(TILE)/views/agu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/agu_tile_$(corner).lib)
+TILE_PLACED_VIEWS := $(TILE)/views_placed/agu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views_placed/agu_tile_$(corner).lib)
 
-$(TILE)/views/views.sha: $(TILE)/6_final.odb FORCE
-	$(call content_stamp,$@,$(TILE)/6_final.odb flow/agu_tile/abstract.tcl flow/agu_tile/model.tcl flow/common/flow.tcl $(TILE_SDC))
+# views in folder $(1) from the database $(2); logs of the placed views end in _placed
+define tile_views
+$(TILE)/$(1)/views.sha: $(TILE)/$(2).odb FORCE
+	$$(call content_stamp,$$@,$(TILE)/$(2).odb flow/agu_tile/abstract.tcl flow/agu_tile/model.tcl flow/common/flow.tcl $(TILE_SDC))
 
-$(TILE)/views/agu_tile.lef: $(TILE)/views/views.sha
-	$(call openroad_stage,agu_tile,abstract)
+$(TILE)/$(1)/agu_tile.lef: $(TILE)/$(1)/views.sha
+	$$(call openroad_stage,agu_tile,abstract,VIEW_STAGE=$(2) VIEW_DIR=$(1))
+	$(if $(3),@mv $(TILE)/logs/abstract.log $(TILE)/logs/abstract$(3).log)
 
-$(TILE)/views/agu_tile_%.lib: $(TILE)/views/views.sha
-	$(call openroad_stage,agu_tile,model,VIEW_CORNER=$*)
-	@mv $(TILE)/logs/model.log $(TILE)/logs/model_$*.log
+$(TILE)/$(1)/agu_tile_%.lib: $(TILE)/$(1)/views.sha
+	$$(call openroad_stage,agu_tile,model,VIEW_CORNER=$$* VIEW_STAGE=$(2) VIEW_DIR=$(1))
+	@mv $(TILE)/logs/model.log $(TILE)/logs/model_$$*$(3).log
+endef
+
+$(eval $(call tile_views,views,6_final,))
+$(eval $(call tile_views,views_placed,place,_placed))
 
 synth-tile: $(TILE)/synth.v
 flow-tile: $(TILE)/stitch.odb $(TILE)/reports/stitch.rpt
@@ -116,12 +128,14 @@ final-tile: $(TILE)/6_final.odb $(TILE)/reports/6_final.rpt
 gds-tile: $(TILE)/6_final.gds
 picture-tile: $(TILE)/final.png
 views-tile: $(TILE_VIEWS)
+views-placed-tile: $(TILE_PLACED_VIEWS)
 
 clean-tile:
 	rm -rf $(TILE)
 
 # top level, whose rules are in flow/agu_top/top.mk
 synth-top: $(TOP)/synth.v
+gplace-top: $(TOP)/gplace.odb
 place-top: $(TOP)/place.odb
 -include flow/agu_top/top.mk
 
@@ -150,8 +164,11 @@ bench: bench-tile bench-top
 early-tile: $(CHECK_DB)
 	$(SIGNOFF) run signoff/agu_tile.toml -j $(NUM_CORES) --early $(CHECK_DB) --out $(SIGNOFF_OUT)/agu_tile.early
 
-early-top: $(TOP)/synth.v $(TILE_VIEWS)
-	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/agu_top.early
+# the top's early run reads the tile views that it was built against
+TOP_EARLY_DB ?= $(TOP)/synth.v
+
+early-top: $(TOP_EARLY_DB) $(TOP_TILE_VIEWS)
+	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) -D tile_views=$(TILE_VIEW_SET) --early $(TOP_EARLY_DB) --out $(SIGNOFF_OUT)/agu_top.early
 
 early: early-tile early-top
 
@@ -197,14 +214,18 @@ signoff:
 	echo "$$passed passed, $$failed failed:$$failures"; \
 	test $$failed -eq 0
 
-# what CI runs; every step runs, and the last line counts them
-TEST_STEPS := bench-tile bench-top check-reset selftest-reset selftest-fanout selftest-slvt selftest-balance flow-tile early-tile synth-top early-top check-floorplan
+# what CI runs; every step runs, and the last line counts them. the top is
+# synthesized and placed against the placed tile's views, so that the tile is
+# never routed in CI.
+TEST_STEPS := bench-tile bench-top check-reset selftest-reset selftest-fanout selftest-slvt selftest-balance flow-tile early-tile \
+	synth-top gplace-top early-top check-floorplan
+TEST_VARS := TILE_VIEW_SET=views_placed TOP_EARLY_DB=$(TOP)/gplace.odb
 
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  if $(MAKE) --no-print-directory $$step $(TEST_VARS); then passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -4,6 +4,10 @@ design = "designs/agu_top.json"
 # the top holds eight tiles, and its simulations and decks outlast the default time-outs
 patience = 3
 
+# the routed tile's views; CI passes -D tile_views=views_placed for its early run
+[vars]
+tile_views = "views"
+
 [files]
 synth = "build/agu_top/synth.v"
 odb = "build/agu_top/6_final.odb"
@@ -27,9 +31,9 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "agu_tile"
-lef = "build/agu_tile/views/agu_tile.lef"
+lef = "build/agu_tile/$tile_views/agu_tile.lef"
 gds = "build/agu_tile/6_final.gds"
-lib = { slow = "build/agu_tile/views/agu_tile_SS.lib", fast = "build/agu_tile/views/agu_tile_FF.lib", typical = "build/agu_tile/views/agu_tile_TT.lib" }
+lib = { slow = "build/agu_tile/$tile_views/agu_tile_SS.lib", fast = "build/agu_tile/$tile_views/agu_tile_FF.lib", typical = "build/agu_tile/$tile_views/agu_tile_TT.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

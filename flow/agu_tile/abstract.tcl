@@ -1,6 +1,7 @@
 source flow/common/flow.tcl
 
-read_stage 6_final
+read_stage $::env(VIEW_STAGE)
 
-file mkdir [file join $build_dir views]
-write_abstract_lef -bloat_occupied_layers [file join $build_dir views agu_tile.lef]
+set view_dir [file join $build_dir $::env(VIEW_DIR)]
+file mkdir $view_dir
+write_abstract_lef -bloat_occupied_layers [file join $view_dir agu_tile.lef]

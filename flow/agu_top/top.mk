@@ -1,9 +1,11 @@
-.PHONY: clean-top cts-top route-top clock-eco-top eco-top route-fix-top final-top gds-top views-top picture-top
+.PHONY: routed-tile-views clean-top cts-top route-top clock-eco-top eco-top route-fix-top final-top gds-top views-top picture-top
 
-# views of the hardened tile
-TOP_TILE_LEF ?= $(TILE)/views/agu_tile.lef
-TOP_TILE_LIB ?= $(TILE)/views/agu_tile_$(SLOW_CORNER).lib
-TOP_TILE_FAST_LIB ?= $(TILE)/views/agu_tile_$(FAST_CORNER).lib
+# views of the hardened tile, the routed ones unless CI asks for views_placed
+TILE_VIEW_SET ?= views
+TOP_TILE_VIEWS := $(TILE)/$(TILE_VIEW_SET)/agu_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/$(TILE_VIEW_SET)/agu_tile_$(corner).lib)
+TOP_TILE_LEF ?= $(TILE)/$(TILE_VIEW_SET)/agu_tile.lef
+TOP_TILE_LIB ?= $(TILE)/$(TILE_VIEW_SET)/agu_tile_$(SLOW_CORNER).lib
+TOP_TILE_FAST_LIB ?= $(TILE)/$(TILE_VIEW_SET)/agu_tile_$(FAST_CORNER).lib
 TOP_TILE_GDS ?= $(TILE)/6_final.gds
 TOP_SDC := constraints/agu_top_func.sdc constraints/agu_top_ports.sdc constraints/agu_top_apb.sdc
 
@@ -46,6 +48,12 @@ $(eval $(call top_stage,clone,gplace.odb,$(TOP_SDC) $(TOP_TILE_LIB) flow/common/
 $(eval $(call top_stage,stitch,clone.odb,))
 $(eval $(call top_stage,place,stitch.odb,$(TOP_SDC) constraints/agu_top_shift.sdc $(TOP_TILE_LIB)))
 $(eval $(call top_stage,cts,place.odb,$(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)))
+
+# the placed tile's views take the top no further than its placement
+$(TOP)/cts.sha: | routed-tile-views
+
+routed-tile-views:
+	@test "$(TILE_VIEW_SET)" = views || { echo "the top's clock tree and later stages need the routed tile's views, not $(TILE_VIEW_SET)"; exit 1; }
 
 # routing runs on eight threads, fixed so that the result repeats
 TOP_ROUTE_CORES := 8
