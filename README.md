@@ -60,11 +60,27 @@ The test command, which `.ci/run` calls:
     make test
 
 It runs the benches, coverage and mutants of both levels, the four-state
-reset simulation and the own checks' bad-input cases, the tile flow through
-placement, the tile's routing and views (the top is synthesized against
-them), the top's synthesis, `signoff run --early` on both levels and the
-floorplan and scan check, and ends with a line `N passed, N failed`. It takes
-about 30 minutes on four cores, half of it the tile's detailed routing.
+reset simulation, the own checks' bad-input cases and the tile's flow through
+placement. The tile is not routed in CI. Its abstract and its Liberty for each
+corner are written from the placed tile, with estimated parasitics and ideal
+clocks, into `build/agu_tile/views_placed/`, and the top is synthesized and
+taken through global placement against them. The top's global placement stops
+on an illegal macro, a supply pin off its net, a constraint that matches
+nothing or an unconstrained endpoint. `signoff run --early` then runs on the
+tile's placed database and on the top's globally placed one, and the
+floorplan and scan check on the placed tile. The command ends with a line
+`N passed, N failed`. In the CI run on a clean clone of commit 298a9d4 it
+took 980 s (16 min 20 s) on four cores, with 13 steps passed and none failed,
+while another job shared the machine. About six minutes of that are the
+benches, coverage and mutants, and four the top's power grid and global
+placement.
+
+The routed tile's views in `build/agu_tile/views/` serve only `make signoff`
+and `make handoff`, and the top's clock tree refuses to start on the placed
+ones. Note that `make test` synthesizes the top again against the placed
+views, so a build folder that `make signoff` also uses has its top rebuilt
+from synthesis on the next sign-off run. To avoid that, run CI in a clone of
+its own.
 
     make signoff
 
@@ -83,8 +99,8 @@ run, flat timing and the clock-tree check failed. `make handoff` collects each l
 Liberty for each corner, netlist, SPEF and constraints, with the stage-balance
 and fanout reports, in `build/handoff/`.
 
-Other targets: `make place-tile`, `make final-tile gds-tile views-tile`,
-`make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
+Other targets: `make place-tile`, `make views-placed-tile`, `make final-tile gds-tile views-tile`,
+`make gplace-top`, `make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
 balanced again on extracted parasitics), `make eco-top` (repair on extracted
 parasitics, in two rounds, with unneeded hold buffers taken out), `make route-fix-top` (the nets that the ECO's
 routing left markers on, routed again; the final database is written from
