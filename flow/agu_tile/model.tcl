@@ -5,19 +5,26 @@ set kit_corner $::env(VIEW_CORNER)
 dict for {name kit} $corners {
     if {$kit eq $kit_corner} { read_libraries $name }
 }
-read_stage 6_final
+read_stage $::env(VIEW_STAGE)
 
-# parasitics of the routed tile, kept with the views
+# parasitics of the routed tile, kept with the views, or estimated on the placed tile
+set view_dir [file join $build_dir $::env(VIEW_DIR)]
+file mkdir $view_dir
 set_wire_parasitics
-file mkdir [file join $build_dir views]
-read_extracted_parasitics [file join $build_dir views agu_tile_$kit_corner.spef]
+set routed [expr {$::env(VIEW_STAGE) eq "6_final"}]
+if {$routed} {
+    read_extracted_parasitics [file join $view_dir agu_tile_$kit_corner.spef]
+} else {
+    estimate_parasitics -placement
+}
 
 # write_timing_model counts a port's driving cell into every arc, so the views
-# are written without one. the clocks are propagated, so that the views carry
-# the tree's insertion delay.
+# are written without one. the routed tile's clocks are propagated, so that its
+# views carry the tree's insertion delay. the placed tile has no tree yet, and
+# its clocks stay ideal.
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
-set ::clock_tree_built 1
+set ::clock_tree_built $routed
 read_flow_constraints
 
 # A view holds one value an arc, taken at one slew at each port, and
@@ -44,11 +51,10 @@ set_input_transition [dict get $slews control] [get_ports {hold in_valid rst_n s
 
 # delays scaled by the constraints' 0.95 early and 1.05 late, or early alone
 proc write_side {side clock_slew late_scale} {
-    global build_dir kit_corner
+    global kit_corner view_dir
     sta::remove_delay_slew_annotations
     set_input_transition $clock_slew [get_ports clk]
-    file mkdir [file join $build_dir model]
-    set sdf [file join $build_dir model agu_tile_${kit_corner}_$side.sdf]
+    set sdf [file join $view_dir agu_tile_${kit_corner}_$side.sdf]
     write_sdf -no_timestamp -no_version -digits 4 $sdf
     set file [open $sdf]
     set lines [split [read $file] \n]
@@ -76,7 +82,7 @@ proc write_side {side clock_slew late_scale} {
     read_sdf $sdf
     unsuppress_message STA 191
 
-    set lib [file join $build_dir model agu_tile_${kit_corner}_$side.lib]
+    set lib [file join $view_dir agu_tile_${kit_corner}_$side.lib]
     write_timing_model -library_name agu_tile_$kit_corner -cell_name agu_tile $lib
     set file [open $lib]
     set text [read $file]
@@ -115,6 +121,6 @@ dict for {name group} [pin_groups $inputs_text] {
     incr replaced
 }
 if {!$replaced} { error "no output pin found in the written view" }
-set file [open [file join $build_dir views agu_tile_$kit_corner.lib] w]
+set file [open [file join $view_dir agu_tile_$kit_corner.lib] w]
 puts -nonewline $file $view
 close $file
