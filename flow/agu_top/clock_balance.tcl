@@ -1,0 +1,399 @@
+# limits of the edit
+# A branch moves when its registers' mean is more than 20 ps from the mean of
+# all registers at SS. A routed clock wire here cost 0.2 ps a micron where it
+# ran straight and up to 1.3 where it went around; 0.5 is taken, and a net
+# more than 90 um away is not tapped. A tap net takes at most three new
+# loads. A BUFx4 with its short wire adds about 20 ps at SS.
+set branch_tolerance 20.0
+set wire_delay 0.5
+set tap_reach 90.0
+set tap_loads 3
+set delay_step 20.0
+set delay_master BUFx4_ASAP7_75t_L
+# A clock pin of a register or gate whose slew at SS exceeds 55 ps and lies
+# more than 25 um from its driver gets a buffer of its own beside it, and
+# a branch tapped further away than that gets at least one buffer at its
+# input. 55 ps at SS is about 48 ps at TT, which leaves room under the 60 ps
+# limit at TT for the wires that the edit routes again. Two rounds: the
+# second starts from the first one's routed wires.
+set slew_limit 55.0
+set slew_reach 25.0
+set rounds 2
+# the tiles' flops lie about 230 ps (their Liberty insertion delay at SS)
+# behind their clock pins
+set tile_insertion 230.0
+# aims against the mean: SRAMs ahead, input-port registers ahead, output-port
+# registers after
+set ram_lead 40.0
+set input_lead 20.0
+set output_lag 10.0
+
+proc driver_of {net} {
+    if {$net eq "NULL"} { return NULL }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+
+proc clock_input {inst} {
+    if {[is_gate $inst]} { return [$inst findITerm CLK] }
+    if {[is_tile $inst] || [is_ram $inst]} { return [$inst findITerm clk] }
+    return [$inst findITerm A]
+}
+
+proc is_tile {inst} { expr {[[$inst getMaster] getName] eq "agu_tile"} }
+proc is_ram {inst} { string match fakeram* [[$inst getMaster] getName] }
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc late_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+# the gating domain of a clock net: the first clock gate above it, the SRAM
+# or tile branch that the clock stage built, or the port that drives its
+# tree. A branch may only be moved within its domain, so that no register
+# loads the SRAMs' or the tiles' own buffers.
+proc domain_of {net} {
+    while {1} {
+        if {$net eq "NULL"} { return "open" }
+        if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "undriven [$net getName]" }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} { return "gate [$inst getName]" }
+        if {![is_buffer $inst]} { return "cell [$inst getName]" }
+        if {[string match ram_clock_* [$inst getName]]} { return "SRAM branch" }
+        if {[string match tile_clock_* [$inst getName]]} { return "tile branch" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# registers' arrivals at SS, as sign-off measures them, and their mean
+proc register_arrivals {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {1e12 * [dict get $corners slow]}]
+    }
+    list [expr {1e12 * [dict get $means slow]}] $arrivals
+}
+
+# SRAM clock pins at SS, as sign-off's clock check measures them
+proc ram_arrivals {} {
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_ram $inst]} continue
+        set pin [get_pins [$inst getName]/clk]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times clk slow]} { error "[$inst getName]/clk gets no clk at SS" }
+        dict set arrivals [$inst getName] [expr {1e12 * [dict get $times clk slow]}]
+    }
+    return $arrivals
+}
+
+# aim of each register and SRAM against the registers' mean, in ps
+# Registers that capture from the operand, descriptor-write and request
+# ports sit close to the pins and have hundreds of picoseconds of setup to
+# spare, so they are clocked ahead of the mean, where the ports' zero minimum
+# delay gives them hold without delay cells. Registers that drive output ports
+# are clocked at or after it. Both stay inside the port skew window.
+proc sink_aims {} {
+    global input_lead output_lag ram_lead
+    set inputs [get_ports -filter "direction == input" {op_* dw_* rq_*}]
+    set outputs [get_ports -filter "direction == output" {op_* dw_* rq_*}]
+    set aims {}
+    # the top cell itself comes back for paths from port to port
+    foreach inst [get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+        set inst [sta::sta_to_db_inst $inst]
+        if {$inst eq "NULL"} continue
+        dict set aims [$inst getName] $output_lag
+    }
+    foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+        set inst [sta::sta_to_db_inst $inst]
+        if {$inst eq "NULL"} continue
+        set name [$inst getName]
+        if {[dict exists $aims $name]} { dict set aims $name 0.0 } else { dict set aims $name [expr {-$input_lead}] }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_ram $inst]} { dict set aims [$inst getName] [expr {-$ram_lead}] }
+    }
+    return $aims
+}
+
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return $iterm }
+    }
+    return NULL
+}
+
+# the branch of a register: its nearest clock gate, or for a register on the
+# free tree its leaf buffer
+proc branch_of {iterm} {
+    set leaf [driver_of [$iterm getNet]]
+    if {$leaf eq "NULL"} { return NULL }
+    set inst [$leaf getInst]
+    while {1} {
+        if {[is_gate $inst]} { return $inst }
+        if {![is_buffer $inst]} { return [$leaf getInst] }
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL"} { return [$leaf getInst] }
+        set inst [$driver getInst]
+    }
+}
+
+proc new_buffer {name x y} {
+    global block db delay_master
+    set buffer [odb::dbInst_create $block [$db findMaster $delay_master] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# $count buffers in a chain ahead of the pin $iterm, fed by $source
+set added 0
+proc drive_through_buffers {iterm source count} {
+    global added block buffer_prefix
+    lassign [iterm_xy $iterm] x y
+    set net $source
+    for {set i 0} {$i < $count} {incr i} {
+        while {[$block findInst ${buffer_prefix}_$added] ne "NULL" || [$block findNet ${buffer_prefix}_${added}_clk] ne "NULL"} { incr added }
+        set name ${buffer_prefix}_$added
+        incr added
+        set buffer [new_buffer $name $x $y]
+        set output [new_clock_net ${name}_clk]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set net $output
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    prune $old
+}
+
+# clock buffers left without a load, and their nets, go once the
+# incremental global route has ended: destroyed while it ran, they crashed the
+# stage. The wiring of the net that fed each one is taken up, and the router
+# follows that net's old guides.
+set orphans {}
+proc prune {net} {
+    global orphans
+    if {$net ne "NULL"} { lappend orphans [$net getName] }
+}
+
+proc destroy_orphans {} {
+    global orphans block
+    set count 0
+    foreach name $orphans {
+        set net [$block findNet $name]
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set loaded 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { set loaded 1 }
+            }
+            if {$loaded} break
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {![is_buffer $inst] || [$net getSigType] ne "CLOCK"} break
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr count
+            if {$input eq "NULL"} break
+            set wire [$input getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            set net $input
+        }
+    }
+    set orphans {}
+    return $count
+}
+
+# clock sink pins (no buffer inputs) with a high slew and far from their driver
+proc far_pins {} {
+    global block dbu slew_limit slew_reach
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_xy $driver] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]] || [is_tile [$iterm getInst]]} continue
+            set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+            if {$slew <= $slew_limit} continue
+            lassign [iterm_xy $iterm] x y
+            set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+            if {$distance <= $slew_reach} continue
+            lappend found [list $iterm $slew $distance]
+        }
+    }
+    return $found
+}
+
+proc arrival_line {mean arrivals} {
+    set over 0
+    dict for {name time} $arrivals { if {abs($time - $mean) > 40} { incr over } }
+    set tiles [lmap pin [get_pins u_tile*/clk] { get_property $pin arrival_max_rise }]
+    format "registers' mean arrival %.1f ps at SS, %d registers, earliest %.1f ps, latest %.1f ps, %d more than 40 ps from the mean; tiles' clock pins %.1f to %.1f ps" \
+        $mean [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $over \
+        [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles]
+}
+
+# one round of edits on the timing of the routed wires
+proc balance {report} {
+    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach tile_insertion
+    lassign [register_arrivals] mean arrivals
+    set far_pins [far_pins]
+
+    # branches and their sinks, each counted from its own aim
+    global aims
+    set branches {}
+    dict for {name arrival} [dict merge $arrivals [ram_arrivals]] {
+        set iterm [clock_pin [$block findInst $name]]
+        if {$iterm eq "NULL"} continue
+        set branch [branch_of $iterm]
+        if {$branch eq "NULL"} continue
+        set aim [expr {[dict exists $aims $name] ? [dict get $aims $name] : 0.0}]
+        dict lappend branches [$branch getName] [expr {$arrival - $aim}]
+    }
+    # each tile is a branch of its own, its flops a tile insertion delay
+    # behind its clock pin
+    foreach inst [$block getInsts] {
+        if {![is_tile $inst]} continue
+        dict set branches [$inst getName] [list [expr {[late_arrival [$inst findITerm clk]] + $tile_insertion}]]
+    }
+
+    # tap nets: the outputs of the tree's buffers, with their domain, the
+    # earliest arrival on them and each pin's place and arrival. A new load
+    # joins the net near one of its pins and sees that pin's arrival, which
+    # far from the driver can be 150 ps after the driver's.
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+        set points {}
+        foreach iterm [$net getITerms] { lappend points [list {*}[iterm_xy $iterm] [late_arrival $iterm]] }
+        dict set taps [$net getName] [list [domain_of $net] [late_arrival $driver] $points 0]
+    }
+
+    set moved 0
+    set delayed 0
+    dict for {name times} $branches {
+        set inst [$block findInst $name]
+        set input [clock_input $inst]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set input_net [$input getNet]
+        set sinks [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set offset [expr {$sinks - $mean}]
+        if {abs($offset) <= $branch_tolerance} continue
+        set arrival [late_arrival $input]
+        set wanted [expr {$arrival - $offset}]
+        if {$offset < 0} {
+            set count [expr {int(round(-$offset / $delay_step))}]
+            if {$count == 0} continue
+            drive_through_buffers $input $input_net $count
+            incr delayed $count
+            puts $report [format "%-48s %4d registers at %6.1f ps: %d delay buffers" $name [llength $times] $sinks $count]
+            continue
+        }
+        # the tap whose arrival plus the wire, and a buffer if the wire is
+        # long, comes nearest to the wanted arrival without passing it by more
+        # than half a step
+        set domain [domain_of $input_net]
+        lassign [iterm_xy $input] x y
+        set best ""
+        dict for {tap entry} $taps {
+            lassign $entry tap_domain tap_arrival points loads
+            # a late tile may take a tap of the register tree, never the reverse
+            if {$tap_domain ne $domain && !($domain eq "tile branch" && $tap_domain eq "port clk")} continue
+            if {$tap eq [$input_net getName] || $loads >= $tap_loads} continue
+            if {[$block findNet $tap] eq "NULL"} continue
+            if {$tap_arrival >= $arrival - $delay_step} continue
+            foreach point $points {
+                lassign $point point_x point_y point_arrival
+                if {$point_arrival >= $arrival - $delay_step} continue
+                set distance [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
+                if {$distance > $tap_reach} continue
+                set needed [expr {$distance > $slew_reach ? 1 : 0}]
+                set predicted [expr {$point_arrival + $wire_delay * $distance + $needed * $delay_step}]
+                if {$predicted > $wanted + $delay_step / 2} continue
+                set cost [expr {$wanted - $predicted}]
+                if {$best eq "" || $cost < $best_cost} {
+                    set best $tap
+                    set best_cost $cost
+                    set best_predicted $predicted
+                    set best_distance $distance
+                    set best_needed $needed
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts $report [format "%-48s %4d registers at %6.1f ps: no earlier tap within reach" $name [llength $times] $sinks]
+            continue
+        }
+        set count [expr {$best_needed + int(round($best_cost / $delay_step))}]
+        drive_through_buffers $input [$block findNet $best] $count
+        dict set taps $best [lreplace [dict get $taps $best] 3 3 [expr {[lindex [dict get $taps $best] 3] + 1}]]
+        incr moved
+        incr delayed $count
+        puts $report [format "%-48s %4d registers at %6.1f ps: input from %.1f to %s (%.1f um away, %.1f ps), %d buffers" \
+            $name [llength $times] $sinks $arrival $best $best_distance $best_predicted $count]
+    }
+    puts $report "branches moved to an earlier tap: $moved; buffers added on branches: $delayed"
+
+    # Each far pin gets its buffer on the net that feeds its leaf, or on its
+    # own net behind a gate. Where the leaf drove a long net, the pin then
+    # comes early (50 ps for a gate's pin), which the next round's delay
+    # buffers take up. A pin whose branch was just given a buffer beside it
+    # is left alone. The tiles' pins are not taken: a buffer beside them came
+    # 55 ps late on their own net and 44 ps late one level up, at the end of
+    # 300 um of wire either way.
+    set far 0
+    foreach entry $far_pins {
+        lassign $entry iterm slew distance
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_xy $iterm] x y
+        lassign [iterm_xy $driver] driver_x driver_y
+        if {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu <= $slew_reach} continue
+        set leaf [$driver getInst]
+        set leaf_name [$leaf getName]
+        set source [$iterm getNet]
+        if {[is_buffer $leaf]} { set source [[$leaf findITerm A] getNet] }
+        set source_name [$source getName]
+        drive_through_buffers $iterm $source 1
+        incr far
+        puts $report [format "%-48s slew %.1f ps at SS, %.1f um from %s: own buffer on %s" \
+            [pin_name $iterm] $slew $distance $leaf_name $source_name]
+    }
+    puts $report "far clock pins given a buffer: $far"
+    flush $report
+}
+
