@@ -32,8 +32,8 @@ proc centre_of {object} {
 # put the tiles and the clock gates on one macro tree. The registers' leaves
 # then reached 685 ps while the gates' clock pins stayed near 320 ps, so each
 # enable lost 370 ps and the scan paths between the two trees missed hold by
-# up to 120 ps. The tiles get a branch of their own from the clock port below,
-# and each SRAM joins the register tree that clocks its inputs.
+# up to 120 ps. The tiles and the SRAMs get branches of their own from the
+# clock port below.
 set tiles {}
 set rams {}
 foreach inst [$block getInsts] {
@@ -56,102 +56,102 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_max_diameter 25 -sink_clustering_size 12 \
+    -repair_clock_nets -apply_ndr none
 
-# nets of a root net's tree, through the tree's buffers but not its gates, as
-# {net x y arrival} with the location of the net's driver
-proc tree_nets {net} {
-    set nets {}
-    set driver [driver_of $net]
-    if {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
-        lappend nets [list $net {*}[centre_of $inst] [get_property $pin arrival_max_rise]]
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock]} continue
-        if {[string match BUF* [$master getName]]} {
-            set output [output_net $inst]
-            if {$output ne "NULL"} { lappend nets {*}[tree_nets $output] }
-        }
-    }
-    return $nets
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    return NULL
-}
-
-# each SRAM clocked ahead of the registers, by a buffer at its clock pin
-# The SRAMs' inputs need 50 ps of hold, and the descriptor macros' outputs
-# start the longest path of the top, through the decode to the tiles at both
-# ends of the row. Both gain when the macros are clocked before the registers.
-# A macro hung on a register leaf 37 to 46 um away was clocked about 875 ps
-# late once that wire was routed (run record R08), and five hold buffers stood
-# at each of its inputs. Each macro now gets a buffer at its clock pin, fed by
-# the net of the register tree, at any level, whose arrival plus the wire to
-# the pin and the buffer is nearest to 40 ps before the registers' mean
-# arrival at the slow corner. The wire is counted at 0.3 ps a micron, about
-# what an M5 clock wire of that length gives, and drivers more than 120 um
-# away are not taken. The outer queue macros have no tree net within 50 um.
+# SRAM branch
+# Hung on register leaves 60 to 118 um away, the SRAMs were clocked up to
+# 130 ps later than aimed once routed, and the low descriptor macro 53 ps
+# after the registers' mean where it should lead by 40 (run record R12). They
+# now get a branch of their own from the clock port, which sits above the
+# descriptor macros: a root buffer and a chain of delay buffers beside the
+# port, one buffer for the descriptor macros and one for each pair of queue
+# macros, and one buffer at each SRAM's clock pin. The chain grows until the
+# pins are reached at the registers' mean less the lead, counting the growth
+# of the register tree between this estimate and the balanced, routed tree:
+# its mean moved from 463 ps here to 512 ps at sign-off in R12, while a short
+# chain of buffers side by side gains little from routing. The clock_eco
+# stage trims the branch to the lead on the extracted wires.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
-set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 
 set ram_lead 40.0
-set ram_buffer_delay 25.0
-set ram_reach 120.0
-set ram_wire_delay 0.3
-set register_mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
-set target [expr {$register_mean - $ram_lead - $ram_buffer_delay}]
-
+set tree_growth 40.0
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set report [open [file join $reports_dir cts.txt] w]
-puts $report [format "register mean arrival %.1f ps at SS; SRAM taps aimed at %.1f ps" $register_mean $target]
-set candidates [tree_nets [[$block findBTerm clk] getNet]]
-set ram_buffers {}
-foreach ram $rams {
-    lassign $ram pin old_net
-    set ram_name [[$pin getInst] getName]
-    lassign [centre_of $pin] x y
-    set best ""
-    foreach candidate $candidates {
-        lassign $candidate net net_x net_y net_arrival
-        set distance [expr {double(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]
-        if {$distance > $ram_reach} continue
-        set cost [expr {abs($net_arrival + $ram_wire_delay * $distance - $target)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-            set best_distance $distance
-            set best_arrival $net_arrival
-        }
-    }
-    if {$best eq ""} { error "no clock tree net within $ram_reach um of $ram_name" }
-    set name ram_clock_[llength $ram_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $name]
+set port_net [[$block findBTerm clk] getNet]
+lassign [centre_of [lindex [[$block findBTerm clk] getBPins] 0]] port_x port_y
+
+proc clock_buffer {name master x y input} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
-    $pin connect $output
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
-    lappend ram_buffers $buffer
-    puts $report [format "%s clk by %s on %s, its driver %.1f um away at %.1f ps" \
-        $ram_name $name [$best getName] $best_distance $best_arrival]
+    return $buffer
 }
+
+set chain_y [expr {$port_y - 6 * $dbu}]
+set ram_root [clock_buffer ram_clock_root BUFx12_ASAP7_75t_L $port_x $chain_y $port_net]
+set ram_trunk [[$ram_root findITerm Y] getNet]
+set ram_pins {}
+set groups {}
+foreach ram $rams {
+    lassign $ram pin
+    lassign [centre_of $pin] x y
+    set group [expr {$x < $port_x ? "west" : "east"}]
+    if {[[[$pin getInst] getMaster] getName] eq "fakeram7_128x64"} { set group table }
+    dict lappend groups $group [list $pin $x $y]
+}
+set index 0
+dict for {side members} $groups {
+    set group [clock_buffer ram_clock_$side BUFx8_ASAP7_75t_L $port_x $chain_y $ram_trunk]
+    foreach member $members {
+        lassign $member pin x y
+        set buffer [clock_buffer ram_clock_$index BUFx4_ASAP7_75t_L $x $y [[$group findITerm Y] getNet]]
+        $pin connect [[$buffer findITerm Y] getNet]
+        lappend ram_pins "[[$pin getInst] getName]/clk"
+        incr index
+    }
+}
+detailed_placement
+
+proc ram_arrival {} {
+    global ram_pins
+    set times [lmap name $ram_pins { get_property [get_pins $name] arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set chain 0
+set step 30.0
+while {1} {
+    estimate_parasitics -placement
+    set register_mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
+    set target [expr {$register_mean + $tree_growth - $ram_lead}]
+    set arrival [ram_arrival]
+    if {$arrival >= $target - $step / 2 || $chain >= 24} break
+    set input [[$ram_root findITerm Y] getNet]
+    set buffer [clock_buffer ram_clock_delay_$chain BUFx4_ASAP7_75t_L $port_x $chain_y $input]
+    foreach iterm [$input getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    detailed_placement
+    if {$chain > 0} { set step [expr {$arrival - $previous}] }
+    set previous $arrival
+    incr chain
+}
+set report [open [file join $reports_dir cts.txt] w]
+puts $report [format "SRAM clock pins at %.1f ps at SS, aimed at %.1f ps (registers' mean %.1f ps), after %d delay buffers" \
+    $arrival $target $register_mean $chain]
+foreach name $ram_pins { puts $report [format "  %-40s %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]] }
 close $report
-unset_case_analysis [get_ports scan_en]
 
 # tile branch
 # A tile's flops lie about 230 ps (its Liberty insertion delay at SS) behind
@@ -159,9 +159,6 @@ unset_case_analysis [get_ports scan_en]
 # at the centre of the row's north edge, fed straight from the clock port,
 # drives one buffer for each half row, and each of those drives its four
 # tiles' clock pins.
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set port_net [[$block findBTerm clk] getNet]
 set tile_pins [lsort -integer -index 1 [lmap tile $tiles {
     lassign $tile pin net
     list $pin [lindex [centre_of $pin] 0] [lindex [centre_of $pin] 1]
@@ -304,19 +301,12 @@ report_worst_slack -min
 # slew and load with a margin for the wire resistance that routing adds
 repair_design -slew_margin 20 -cap_margin 20
 
-# setup, then hold at both corners
+# setup only: hold is repaired after global routing, once the tree has been
+# balanced on its wires
 # scan_en is held at 0 for setup, as at placement, because shift runs at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-# hold repair may use the kit's delay buffers, which the flow otherwise
-# keeps out with the weak cells. HB4xp67 gives about 35 ps at FF in 0.10 um2,
-# where BUFx2 gives 13 ps in 0.07 um2, and the strip then holds the repair.
-unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-# a stop at the allowance (RSZ-0060) leaves the rest to sign-off, which reports it
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
-    puts "hold repair stopped: $message"
-}
 forbid_cells
 detailed_placement
 check_placement -verbose

@@ -66,6 +66,14 @@ report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 write_db [file join $build_dir route_global.odb]
 
+# clock arrivals on the global route, against the aims that the clock_eco
+# stage holds after routing
+source flow/agu_top/clock_balance.tcl
+set report [open [file join $reports_dir route_clock.txt] w]
+puts $report [arrival_line {*}[register_arrivals]]
+dict for {name time} [ram_arrivals] { puts $report [format "%-40s clk at %.1f ps at SS" $name $time] }
+close $report
+
 # fill before detailed routing, so that the router sees the decaps' metal
 set fill {}
 foreach vt $vt_tags {
