@@ -154,17 +154,59 @@ set touch_cells {
 set hold_margin 5.0
 set tile_output_margin 13.0
 set touched 0
+
+# port paths judged as sign-off judges them, one corner at a time
+# The port budgets count from the register whose clock arrival lies nearest
+# the registers' mean. With both corners loaded, that register is the one
+# nearest at both, and sign-off, with one corner loaded, takes another. On
+# R12 the two lay 0.2 ps apart at FF, and sign-off read op_desc[6] 1.3 ps
+# worse than this stage did on the same parasitics. Each corner's own
+# reference is found the same way, and the input and output paths get the
+# difference as extra margin.
+proc port_margins {} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set chosen [lindex [array get ::clock_arrival::chosen clk,*] 1]
+    set input_extra 0.0
+    set output_extra 0.0
+    dict for {corner mean} $means {
+        set best ""
+        dict for {pin corners} $pins {
+            set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $rising clk $corner]} continue
+            set off [expr {abs([dict get $rising clk $corner] - $mean)}]
+            if {$best eq "" || $off < $best_off || ($off == $best_off && [get_full_name $pin] < [get_full_name $best])} {
+                set best $pin
+                set best_off $off
+            }
+        }
+        set own [dict get [::clock_arrival::at_vertex [lindex [$best vertices] 0] rise 1] clk $corner]
+        set shared [dict get [::clock_arrival::at_vertex [lindex [$chosen vertices] 0] rise 1] clk $corner]
+        set difference [expr {1e12 * ($shared - $own)}]
+        set input_extra [expr {max($input_extra, $difference)}]
+        set output_extra [expr {max($output_extra, -$difference)}]
+        puts [format "port reference at %s: %s alone, %s with every corner, %.1f ps apart" \
+            $corner [get_full_name $best] [get_full_name $chosen] $difference]
+    }
+    list $input_extra $output_extra
+}
+
 proc hold_touch_up {report} {
     global block touch_cells hold_margin tile_output_margin touched
     set db [ord::get_db]
-    # endpoints under their margin, those reached from the tiles first; the
-    # need counts the pin's worst hold slack over all its paths. A timing
-    # query while the path ends are held invalidates them, so the pins are
-    # taken first.
+    lassign [port_margins] input_extra output_extra
+    puts $report [format "port paths: %.1f ps more margin on inputs, %.1f ps on outputs" $input_extra $output_extra]
+    # endpoints under their margin, those reached from the tiles and the
+    # ports first; the need counts the pin's worst hold slack over all its
+    # paths. A timing query while the path ends are held invalidates them, so
+    # the pins are taken first.
     set candidates {}
-    foreach {from margin} [list [get_cells u_tile*] $tile_output_margin {} $hold_margin] {
+    foreach {from to margin} [list [get_cells u_tile*] {} $tile_output_margin \
+                                  [get_ports -filter "direction == input" {op_* dw_* rq_*}] {} [expr {$hold_margin + $input_extra}] \
+                                  {} [get_ports -filter "direction == output" {op_* dw_* rq_*}] [expr {$hold_margin + $output_extra}] \
+                                  {} {} $hold_margin] {
         set arguments [list -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
         if {$from ne ""} { lappend arguments -from $from }
+        if {$to ne ""} { lappend arguments -to $to }
         set pins [lmap path_end [find_timing_paths {*}$arguments] { $path_end pin }]
         foreach pin $pins { lappend candidates [list $pin $margin] }
     }
@@ -214,6 +256,19 @@ proc hold_touch_up {report} {
     flush $report
 }
 
+proc touch_up_only {report} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+    hold_touch_up $report
+    forbid_cells
+    unset_dont_use [get_lib_cells */SDFH*]
+}
+
+# any endpoint under its margin after extraction, at either corner
+proc hold_short {} {
+    global hold_margin
+    expr {[worst_slack -min] < $hold_margin}
+}
+
 proc repair {report} {
     global hold_margin
     repair_design -slew_margin 10 -cap_margin 10
@@ -234,7 +289,10 @@ proc repair {report} {
 # left setup 98 ps short of what it estimated and new hold buffers over the
 # slew limit; the second round repairs on the first one's extracted wires.
 # Fill comes out so that the repair and the legaliser can use the rows, and
-# goes back after them.
+# goes back after them. Every round's result is extracted. In R12 the second
+# round ended on estimated parasitics, and op_desc[6] missed hold by 5.3 ps at
+# sign-off. A third round, with only the hold touch-up, follows where the
+# extracted hold is still short.
 set rounds 2
 set report [open [file join $reports_dir eco.txt] w]
 puts $report "extracted after routing: [slacks]"
@@ -249,7 +307,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # remain" after detailed routing)
     global_route -start_incremental
     if {$round == 1} { trim_hold_buffers $report }
-    repair $report
+    if {$round <= 2} { repair $report } else { touch_up_only $report }
     legalize_changed $masters
     puts $report "nets routed again: [unroute_touched $before]"
     flush $report
@@ -257,12 +315,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     place_fill
     route_edit [file join $reports_dir eco_drc.rpt] $report
     puts $report "after the repair, estimated on new nets: [slacks]"
-    if {$round < $rounds} {
-        write_db [file join $build_dir eco_$round.odb]
-        read_routed_parasitics eco_$round [file join $build_dir eco_$round.spef]
-        puts $report "extracted: [slacks]"
-    }
+    write_db [file join $build_dir eco_$round.odb]
+    read_routed_parasitics eco_$round [file join $build_dir eco_$round.spef]
+    puts $report "extracted: [slacks]"
     flush $report
+    if {$round == $rounds && $rounds == 2 && [hold_short]} { set rounds 3 }
 }
 close $report
 write_stage
