@@ -301,12 +301,22 @@ report_worst_slack -min
 # slew and load with a margin for the wire resistance that routing adds
 repair_design -slew_margin 20 -cap_margin 20
 
-# setup only: hold is repaired after global routing, once the tree has been
-# balanced on its wires
+# setup, then hold at both corners
 # scan_en is held at 0 for setup, as at placement, because shift runs at 10 ns.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+# Hold is repaired here on the placement estimate. Left to the global route,
+# the repair of 5,477 endpoints made no step in 25 minutes. The ECO takes out
+# the delay cells that the balanced, routed tree no longer needs.
+# Hold repair may use the kit's delay buffers, which the flow otherwise keeps
+# out with the weak cells. HB4xp67 gives about 35 ps at FF in 0.10 um2, where
+# BUFx2 gives 13 ps in 0.07 um2, and the strip then holds the repair.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+# a stop at the allowance (RSZ-0060) leaves the rest to sign-off, which reports it
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 30} message]} {
+    puts "hold repair stopped: $message"
+}
 forbid_cells
 detailed_placement
 check_placement -verbose
