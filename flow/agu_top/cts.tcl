@@ -68,17 +68,18 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 # port, one buffer for the descriptor macros and one for each pair of queue
 # macros, and one buffer at each SRAM's clock pin. The chain grows until the
 # pins are reached at the registers' mean less the lead, counting the growth
-# of the register tree between this estimate and the balanced, routed tree:
-# its mean moved from 463 ps here to 512 ps at sign-off in R12, while a short
-# chain of buffers side by side gains little from routing. The clock_eco
-# stage trims the branch to the lead on the extracted wires.
+# of the register tree between this estimate and the balanced, routed tree.
+# Its mean moved from 463 ps here to 512 ps at sign-off in R12, and in a trial
+# of this branch from 452 ps here to 504 ps on the global route, while the
+# branch itself went from 423 to 416 ps. The clock_eco stage trims the branch
+# to the lead on the extracted wires.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
 source /opt/signoff/sdc.tcl
 
 set ram_lead 40.0
-set tree_growth 40.0
+set tree_growth 60.0
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm clk] getNet]
