@@ -322,32 +322,53 @@ are then fed by a branch of their own from the clock port: one buffer above
 the centre of the row drives one buffer for each half row, which drives its
 four tiles. The branch arrives about one tile insertion delay (230 ps at SS)
 ahead of the register leaves, so the tiles' flops are clocked with the top's.
-Each SRAM is clocked by a buffer placed at its clock pin, which is fed from
-the net of the register tree, at any level, whose arrival plus the wire and
-the buffer is nearest to 40 ps ahead of the registers' mean arrival at SS.
-The lead covers the SRAMs' 50 ps hold requirement without buffers at their
-inputs and gives the descriptor macros' outputs, which start the top's
-longest path, more of the cycle. Where the tree reaches the registers of a
-leaf in the south strip more than 30 ps before the registers' mean at SS, a
-buffer goes in ahead of that leaf, since the port registers must lie within
-50 ps of the mean.
+The SRAMs get a branch of their own from the clock port as well. A root
+buffer and a chain of delay buffers stand beside the port, above the
+descriptor macros, and drive one buffer for the descriptor macros and one
+for each pair of queue macros, which drive a buffer at each SRAM's clock
+pin. The SRAMs are clocked 40 ps ahead of the registers' mean arrival at
+SS. The lead covers the SRAMs' 50 ps hold requirement without buffers at
+their inputs and gives the descriptor macros' outputs, which start the top's
+longest path, more of the cycle. Hung on register leaves, the SRAMs were
+clocked up to 130 ps later than aimed once routed (run record R12). Where
+the tree reaches the registers of a leaf in the south strip more than 30 ps
+before the registers' mean at SS, a buffer goes in ahead of that leaf, since
+the port registers must lie within 50 ps of the mean.
 
 The tree is balanced again on the routed wires. Routing takes the clock nets
 at the centre of the macro row around the bus, up to three times their span,
 and the tree builder balances the gated branches against the free ones only
 coarsely, so after routing the registers' arrivals spread over 250 ps at SS
 (run record R10). A clock stage after routing reads the extracted parasitics
-and takes each branch (a clock gate with everything behind it, or a leaf
-buffer of the free tree) whose registers' mean lies more than 20 ps from the
-mean of all registers: an early branch gets buffers ahead of its input, a late
-one is fed from an earlier net of the same tree within 90 um, with buffers to
-make up the difference. A clock pin of a register, gate or tile with more than
-60 ps of slew at SS and more than 25 um from its driver gets a buffer of its
-own beside it. The touched nets are routed again, and the stage runs twice, the
-second time on the first one's extracted wires. A tap is judged by the
-arrival at the pin where the new wire joins it, not at its driver. The tiles'
-pins are balanced but get no buffer of their own, which came 44 to 55 ps
-late at the end of their 300 um wires (run record R11).
+and takes each branch (a clock gate with everything behind it, a leaf
+buffer of the free tree, a tile or an SRAM) whose sinks' mean lies more than
+20 ps from its aim against the mean of all registers: an early branch gets
+buffers ahead of its input, a late one is fed from an earlier net of the same
+tree within 90 um, with buffers to make up the difference. The aims are
+
+=================================================  ==========================
+sinks                                              aim against the mean at SS
+=================================================  ==========================
+SRAM clock pins                                    40 ps ahead
+registers that capture from an input port          20 ps ahead
+registers that drive an output port                10 ps after
+a tile's flops, 230 ps behind its clock pin        at the mean
+every other register                               at the mean
+=================================================  ==========================
+
+The input-port registers have hundreds of picoseconds of setup to spare and
+take their hold from the ports' zero minimum delay, so they need no delay
+cells when clocked ahead. No register branch is fed from a net of the SRAM
+or tile branch, and a late tile may be fed from the register tree. A clock
+pin of a register or gate with more than 55 ps of slew at SS (about 48 ps at
+TT) and more than 25 um from its driver gets a buffer of its own beside it,
+which leaves room under the 60 ps limit at TT. The tree builder's leaf
+clusters hold at most 12 sinks within 25 um for the same reason. The touched
+nets are routed again, and the stage runs twice, the second time on the first
+one's extracted wires. A tap is judged by the arrival at the pin where the
+new wire joins it, not at its driver. The tiles' pins are balanced but get no
+buffer of their own, which came 44 to 55 ps late at the end of their 300 um
+wires (run record R11).
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
@@ -515,11 +536,14 @@ cleared) x stride                                      adder in the tile's last 
 Tile 73.872 x 57.780 um, die 652.320 x 142.560 um      Derived from the measured synthesis areas, as the plan asks, with
                                                        a south strip tall enough for the operand inputs' hold buffers
                                                        and a bus channel half as tall again as the net count gave.
-Tiles clocked by a branch of their own from the        The tree builder balanced the tiles through their Liberty
-clock port, SRAMs clocked 40 ps ahead by a buffer      insertion delay by delaying every register of the top to
-at the pin                                             685 ps and left the clock gates 370 ps ahead of their enables.
+Tiles and SRAMs clocked by branches of their own       The tree builder balanced the tiles through their Liberty
+from the clock port, the SRAMs 40 ps ahead             insertion delay by delaying every register of the top to
+                                                       685 ps and left the clock gates 370 ps ahead of their enables.
+                                                       SRAMs hung on register leaves came up to 130 ps late (R12).
 Top clock tree balanced again after routing            Routed detours at the centre and the tree builder's coarse
                                                        balance of gated branches left the registers' arrivals 250 ps
                                                        apart at SS; the plan's tree alone cannot meet the 50 ps port
                                                        window.
+Input-port registers clocked 20 ps ahead of the        2,304 hold cells (235 um2) stood on the operand inputs of R12,
+mean, output-port registers 10 ps after it             whose registers have hundreds of picoseconds of setup to spare.
 =====================================================  =================================================================
