@@ -69,7 +69,7 @@ $(TOP)/route.odb: $(TOP)/route.sha
 TOP_ECO_SCRIPTS := flow/agu_top/eco_common.tcl flow/agu_top/eco_extract.tcl flow/agu_top/clock_balance.tcl flow/common/flow.tcl
 
 $(TOP)/clock_eco.sha: $(TOP)/route.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/clock_eco.tcl $(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+	$(call content_stamp,$@,$(TOP)/route.odb flow/agu_top/clock_eco.tcl flow/agu_top/clock_eco_round.tcl $(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
 
 $(TOP)/clock_eco.odb: $(TOP)/clock_eco.sha
 	$(call openroad_stage,agu_top,clock_eco,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
