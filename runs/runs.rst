@@ -45,6 +45,12 @@ R11    agu_top     ECO, 1st round   -65.1     -463      -5.2       n/a       196
 R11    agu_top     sign-off         -36.1     -897      -2.0 (FF)  0         0      6,711
 R12    agu_top     ECO, 1st round   -74.1     -519      -3.0       n/a       304    n/a
 R12    agu_top     sign-off         -31.4     -775      -5.3 (FF)  0         0      6,524
+R13    agu_tile    sign-off         +22.6     0         +6.1 (FF)  0         0      2,339
+R13    agu_top     tree stage       -12.8     -143      6.3        n/a       n/a    n/a
+R13    agu_top     repair at GR     -362.4    -19,767   -21.1      0         n/a    n/a
+R13    agu_top     ECO, 2nd round   -4.8      -5        -3.7       n/a       0      n/a
+R13    agu_top     ECO, 3rd round   -4.8      -5        5.1        n/a       0      n/a
+R13    agu_top     sign-off         -23.6     -225      5.1 (FF)   0         0      6,572
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
@@ -60,7 +66,7 @@ the hold figure at repair counts 30 ps of extra margin at the tiles), R11 top
 with a slew limit at the tiles' pins, the clock stage after routing, the ECO
 in two rounds and the route fix (the ECO row is extracted, its DRC the
 router's markers), R12 top built with make from a clean checkout, with the
-ECO's hold-buffer trim and touch-up (its ECO row as R11's). From R08 on, clock-tree and global-route
+ECO's hold-buffer trim and touch-up (its ECO row as R11's), R13 with the SRAMs' own clock branch, the tile's views with their derate and port slews, and the ECO extracted every round (the hold figures of its ECO rows count 30 ps of extra margin at the tiles' pins). From R08 on, clock-tree and global-route
 rows have propagated clocks, and the overflow of a placement row is that of
 the place stage's own global route. The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the

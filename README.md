@@ -9,18 +9,20 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top routed](runs/img/r12_top_final.png)
+![agu_top routed](runs/img/r13_top_final.png)
 
-The unit is **not signed off**. The tile `agu_tile` is signed off at 1.0 GHz
-(`SIGNOFF PASS`, run record R06, rebuilt bit for bit from a clean checkout in
-R11 and R12). The top `agu_top` was built with `make` from a clean checkout
-(R12) and is routed with no routing, DRC or LVS violation, within its IR
-budget, at 51.8% utilization; its electrical checks and port skew (29.0 ps
-against 50) pass. Its sign-off run fails on clock slew, 60.3 ps against 60 at
-TT on two clock pins, and ends open on slack: setup misses by 31.4 ps at SS
-on 63 endpoints, from the low descriptor macro to the end tiles' Booth
-inputs, and hold by 5.3 ps at FF on one input port path into that macro.
-Every open item is listed with its figure in `signoff/pending`.
+The unit is **not signed off**. The figures below come from run record R13,
+`make signoff` from a clean clone of commit b44d840 (the flow as it stands;
+later commits change documents and records only). The tile `agu_tile` is
+signed off at 1.0 GHz (`SIGNOFF PASS`, also with `--release`, rebuilt bit for
+bit equal to R06). The top `agu_top` is routed with no routing, DRC or LVS
+violation, within its IR budget, at 51.9% utilization, and its hold passes at
+every corner. Its sign-off run fails on two signal pins over the slew limit
+and ends open on slack, setup missing by 23.6 ps at SS on 26 endpoints from
+the low descriptor macro to the end tiles' Booth inputs (flat timing reads
+-6.1 ps there), and on clocks, with 93.1 ps of clock slew at TT on three pins
+and a port skew of 51.2 ps against 50. Every open item is listed with its
+figure in `signoff/pending`.
 
 The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
 top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
@@ -29,20 +31,21 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: -31.4 ps (63 endpoints), both routed and extracted | R06, R12 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: +7.3 ps at SS, -5.3 ps at FF on one input port path | R06, R12 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: -23.6 ps on the tile's views (26 endpoints), -6.1 ps flat, routed and extracted | R13 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: +10.8 ps at SS, +5.1 ps at FF | R13 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.2 ps spread, routed | R06 |
-| utilization | tile 60%, top 52% | tile 58.6% routed; top 50.3% placed, 51.8% routed | R06, R12 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.9% routed | R06, R13 |
 | channels between tiles | at most 10 um | 6.05 um, kept free of cells | R11 |
-| SLVT share | at most 35% a level | tile 10.7%, top 4.0%, routed | R06, R12 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top VDD 2.05%, VSS 2.19% | R06, R12 |
-| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R06, R12 |
-| routing, DRC and LVS | no violation | both levels clean | R06, R12 |
-| top clock port skew and clock slew | 50 ps, 60 ps at TT | 29.0 ps; 60.3 ps on 2 of 9,309 clock pins (over) | R12 |
-| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,774 (synthesis) | R01, R07 |
+| SLVT share | at most 35% a level | tile 10.7%, top 3.4%, routed | R13 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top VDD 1.97%, VSS 2.17% | R06, R13 |
+| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R13 |
+| routing, DRC and LVS | no violation | both levels clean | R13 |
+| signal slew | 320 ps | top: 377.1 ps and 337.8 ps on two pins (over) | R13 |
+| top clock port skew and clock slew | 50 ps, 60 ps at TT | 51.2 ps (over); 93.1 ps on 3 of 9,309 clock pins (over) | R13 |
+| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,760 (synthesis) | R01, R13 |
 
 The figures come from the run records in `runs/`; the benches' figures come
 from `signoff run --only lock,design,bench` on each level.
@@ -88,14 +91,13 @@ rebuilds both levels to GDS, runs `signoff run` on the tile and then on the
 top, and the project's own checks on the final databases: floorplan and scan
 targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
-of both levels together and the clock tree across the hierarchy. It ran in
-one build from a clean clone (R12, eight threads), in four
-`make` invocations as the flow's commits came in: the first built and signed
-off the tile and routed the top, the second stopped at the clock stage's
-crash and the third at the final stage's power-grid check, both recorded and
-fixed in R12, and the fourth ran the top from its ECO stage on (5,837 s).
-The tile's sign-off and 11 of the other 14 steps passed; the top's sign-off
-run, flat timing and the clock-tree check failed.
+of both levels together and the clock tree across the hierarchy. In R13 it
+ran in one build from a clean clone on eight threads, in three `make`
+invocations: the tile to its views, then the tile's sign-off beside the top's
+build, which stopped at the clock stage's router crash (recorded and fixed in
+R13), and then the top from its clock stage on, with its sign-off run and the
+own checks. The top's build takes about two and a half hours, its sign-off
+run about forty minutes.
 
     make handoff handoff-check
 
