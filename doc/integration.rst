@@ -6,7 +6,7 @@ instances of the hardened tile ``agu_tile`` in a row along its south edge,
 two ``fakeram7_128x64`` descriptor-table macros and four ``fakeram7_64x256``
 request-queue macros, and it is placed between the vector register file on
 the south and the L1 data cache on the north. The unit is not signed off. The
-figures below come from run record R12 (``make signoff`` from a clean
+figures below come from run record R13 (``make signoff`` from a clean
 checkout, with the tile rebuilt equal to R06) unless another run is named.
 The open items are listed at the end.
 
@@ -65,8 +65,8 @@ feeds the macro more sparsely than this must budget the extra drop itself.
 =========  ===========  ====================  ===========
 level      share        drop                  run
 =========  ===========  ====================  ===========
-agu_tile   0.5%         0.165%                R12
-agu_top    2.5%         VDD 2.05%, VSS 2.19%  R12
+agu_tile   0.5%         0.165%                R13
+agu_top    2.5%         VDD 1.97%, VSS 2.17%  R13
 =========  ===========  ====================  ===========
 
 In the top's analysis each tile draws the power of its own sign-off run, and
@@ -85,9 +85,9 @@ tile insertion delay ahead.
 corner    ``clk`` to top      tile ``clk`` pin    ``apb_clk`` to top
           registers           to tile registers   registers
 ========  ==================  ==================  =======================
-SS        512.4 ps            230.6 ps            111.8 ps
-TT        380.8 ps            169.3 ps            82.8 ps
-FF        306.2 ps            134.7 ps            66.3 ps
+SS        522.9 ps            230.6 ps            111.3 ps
+TT        386.7 ps            169.3 ps            82.4 ps
+FF        310.2 ps            134.7 ps            66.0 ps
 ========  ==================  ==================  =======================
 
 The port budgets count from this mean arrival, so the chip's clock must reach
@@ -145,7 +145,7 @@ chain  clock        ``scan_in``      ``scan_out``     tile flops   length
 4      ``apb_clk``  ``scan_in[4]``   ``scan_out[4]``  none         57
 =====  ===========  ===============  ===============  ===========  =======
 
-The lengths are those stitched in R12 (the top's chain report and the tile's).
+The lengths are those stitched in R12 and again in R13 (the top's chain report and the tile's).
 
 Port budgets
 ------------
@@ -229,24 +229,26 @@ netlist, SPEF and SDC in a fresh ``sta`` session, with only the kit's Liberty
 (the sequential part from ``liberty/``), the SRAM models and the tile's
 hand-off views. It compares the worst setup slack at SS and the worst hold
 slack at SS and FF, in both modes, with the sign-off run's figures, and fails
-on a difference of more than 2 ps. On R12 every figure agreed within 1.1 ps.
-The largest difference is the top's hold at FF, because the hand-off SDC
-names one reference register for all three corners and the sign-off run one
-for each corner.
+on a difference of more than 2 ps. On R13 every figure agreed within 0.3 ps
+(on R12 within 1.1 ps). The differences come from the reference register:
+the hand-off SDC names one for all three corners, the sign-off run one for
+each corner.
 
 Open items
 ----------
 
 The pending list in ``signoff/`` names every check that has not passed, with
-its current figure. Those figures will change with the next runs. In R12 they
+its current figure. Those figures will change with the next runs. In R13 they
 were as follows:
 
-- setup at SS misses by 31.4 ps, from the low descriptor macro to the end
-  tiles' Booth inputs, and hold at FF misses by 5.3 ps on the input path from
-  ``op_desc[6]`` to that macro (R12)
-- clock slew at TT is 60.3 ps against 60 ps on two clock pins (R12)
-- the flat timing of both levels and the skew of the clock tree across the
-  hierarchy, 113.6 ps against 100 ps at SS, do not pass (R12)
+- setup at SS misses by 23.6 ps on the tile's views, on 26 endpoints from the
+  low descriptor macro to the end tiles' Booth inputs, and by 6.1 ps in flat
+  timing of both levels (R13)
+- two signal pins are over the 320 ps slew limit, at 377.1 ps and 337.8 ps
+  at SS (R13)
+- clock slew at TT is 93.1 ps against 60 ps on three clock pins, and the port
+  skew 51.2 ps against 50 ps (R13)
+- the clock tree's skew across the hierarchy exceeds 100 ps at SS (R13)
 
-Until the pending list is empty, the views describe the best routed database
-and not a signed-off one.
+Hold passes at every corner. Until the pending list is empty, the views
+describe the best routed database and not a signed-off one.
