@@ -333,3 +333,32 @@ Next
   would narrow that range, so that the views could be written at one slew.
 * The clock nets' routing order, a spacing rule on the trunk and layers that
   avoid the detours at the centre of the macro row were not tried.
+
+Hand-off and release
+--------------------
+
+``make handoff`` and ``make handoff-check`` ran on the same build. The
+stage-balance report (29.1 ps, PASS) and both fanout reports (worst 24,
+PASS) were written with their verdicts first. Each level's hand-off netlist,
+SPEF and SDC, read in a fresh ``sta`` session with only the kit's Liberty,
+the SRAM models and the tile's hand-off views, gave the sign-off run's worst
+slacks:
+
+========  =====  ======  =====  ==========  ==========
+level     mode   corner  check  hand-off    sign-off
+========  =====  ======  =====  ==========  ==========
+agu_tile  func   SS      setup  22.6 ps     22.6 ps
+agu_tile  func   SS      hold   26.6 ps     26.3 ps
+agu_tile  func   FF      hold   5.9 ps      6.1 ps
+agu_tile  shift  SS      setup  7,777.6 ps  7,777.7 ps
+agu_top   func   SS      setup  -23.6 ps    -23.6 ps
+agu_top   func   SS      hold   10.8 ps     10.8 ps
+agu_top   func   FF      hold   5.1 ps      5.1 ps
+agu_top   shift  SS      setup  629.5 ps    629.5 ps
+========  =====  ======  =====  ==========  ==========
+
+The shift mode's hold equals the functional mode's at both levels.
+``signoff run --release`` on the tile gave ``SIGNOFF PASS`` (27 passed).
+On the top it gave ``SIGNOFF FAIL`` (25 passed; failed: slack, clocks,
+electrical, record), since ``--release`` counts the pending items as
+failures.

@@ -50,6 +50,17 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 The figures come from the run records in `runs/`; the benches' figures come
 from `signoff run --only lock,design,bench` on each level.
 
+## Release 1.0
+
+Release 1.0 is the build of R13: `make signoff` from a clean clone of commit
+b44d840, with `make handoff` on the same build. `signoff run --release` gave
+`SIGNOFF PASS` on `agu_tile` and `SIGNOFF FAIL` on `agu_top`, which fails on
+slack, clocks, signal slew and record, the items of `signoff/pending`. The
+hand-off views of the top therefore describe the best routed database, not a
+signed-off one. Read back in a fresh timer, they gave the sign-off run's
+worst slacks within 0.3 ps. The open items, with their figures, are in
+`signoff/pending` and in the integration notes.
+
 ## Building and testing
 
 The project needs these tools, installed on the machine: the sign-off command
@@ -72,9 +83,9 @@ on an illegal macro, a supply pin off its net, a constraint that matches
 nothing or an unconstrained endpoint. `signoff run --early` then runs on the
 tile's placed database and on the top's globally placed one, and the
 floorplan and scan check on the placed tile. The command ends with a line
-`N passed, N failed`. In the CI run on a clean clone of commit 298a9d4 it
-took 980 s (16 min 20 s) on four cores, with 13 steps passed and none failed,
-while another job shared the machine. About six minutes of that are the
+`N passed, N failed`. In the CI run on a clean clone of commit b44d840 it
+took 806 s (13 min 26 s) on four cores, with 13 steps passed and none failed,
+while the top's build shared the machine. About six minutes of that are the
 benches, coverage and mutants, and four the top's power grid and global
 placement.
 
@@ -91,13 +102,16 @@ rebuilds both levels to GDS, runs `signoff run` on the tile and then on the
 top, and the project's own checks on the final databases: floorplan and scan
 targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
-of both levels together and the clock tree across the hierarchy. In R13 it
-ran in one build from a clean clone on eight threads, in three `make`
-invocations: the tile to its views, then the tile's sign-off beside the top's
-build, which stopped at the clock stage's router crash (recorded and fixed in
-R13), and then the top from its clock stage on, with its sign-off run and the
-own checks. The top's build takes about two and a half hours, its sign-off
-run about forty minutes.
+of both levels together and the clock tree across the hierarchy. In R13 the
+same targets were made from a clean clone on eight threads in parts, so that
+the tile's sign-off could run beside the top's build: the tile to its views,
+then the top to its views beside the tile's sign-off run (this build stopped
+at the clock stage's router crash, recorded and fixed in R13, and went on
+from the clock stage), then the top's sign-off run and the flat-timing and
+clock-tree checks beside the other own checks. The top's build takes about
+two and a half hours and its sign-off run about 25 minutes. The tile's
+sign-off run and the nine other own checks passed; the top's sign-off run,
+flat timing and the clock-tree check failed.
 
     make handoff handoff-check
 
