@@ -374,6 +374,24 @@ buffer counts 25 ps at SS. The tiles' pins are balanced but get no
 buffer of their own, which came 44 to 55 ps late at the end of their 300 um
 wires (run record R11).
 
+Two trim rounds follow the two branch rounds. A move to another tap missed
+its aim by tens of picoseconds, while the registers under one leaf buffer lie
+within a few picoseconds of each other and a delay buffer ahead of a cell
+gives close to the 25 ps counted (run record R14). The trim rounds move no
+branch to another tap. They take each sink's offset from its aim, set a
+target at the 95th percentile of the registers' offsets (in the last round
+at the median, which then lies near the first target), and add delay
+buffers from the clock port down: ahead of a cell that drives other tree
+cells, as many as its latest sink allows within 10 ps of the target, where
+the cell's input slew is at most 80 ps at SS; ahead of a cell that drives
+sinks only, or of a sink on a tree net, as many as bring its sinks' mean
+nearest the target. A subtree more than 10 ps after the target gives back
+buffers of a delay chain that an earlier round put ahead of it, always
+keeping the chain's first. Failing that, in the first trim round, a pin
+reached more than 30 ps after its net's driver moves, with the net's other
+late pins, onto a copy of the driver at their centre, fed from the driver's
+own input.
+
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
 one tile's width of the band.

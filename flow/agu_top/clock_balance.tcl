@@ -25,10 +25,10 @@ set delay_master BUFx4_ASAP7_75t_L
 # 20 um from their leaf, across the low descriptor macro, were reached around
 # it and kept 93.1 ps at TT (R13). Taking those pins in the first round too,
 # fed from ahead of their leaves, left 2,058 registers more than 40 ps from
-# the mean after three rounds, against 98 (run record R14).
+# the mean after three rounds, against 98 (run record R14). Two trim rounds
+# follow these two branch rounds (see below).
 set slew_limit 55.0
 set slew_reach 25.0
-set rounds 2
 # the tiles' flops lie about 230 ps (their Liberty insertion delay at SS)
 # behind their clock pins
 set tile_insertion 230.0
@@ -409,3 +409,263 @@ proc balance {report last} {
     flush $report
 }
 
+
+# trim rounds
+# After the two branch rounds of R14 the registers' arrivals still spread
+# from 463 to 603 ps at SS. Within one leaf buffer they lie within 8 ps of
+# each other, but the moves to an earlier tap missed their aim by tens of
+# picoseconds, and the tap nets themselves slowed: one gate's tree net
+# (u_band.u_skid.g_gate[0].u_gate_tail) carried 22 loads over 133 um with
+# 284 ps of slew, and its far leaves came 92 ps after its driver. Delay
+# buffers ahead of a cell, on the other hand, came within a few picoseconds
+# of 25 ps each. The trim rounds therefore move no branch to another tap.
+# They set a target at the 95th percentile of the registers' offsets from
+# their aims and bring everything earlier up to it with delay buffers,
+# placed top down so that a whole subtree shares one chain where its latest
+# sink stays within the tolerance of the target. A
+# subtree later than the target is taken back by removing buffers of a
+# delay chain that the earlier rounds put ahead of it (in the last round the
+# whole chain where its first buffer's input slew is within the 55 ps limit),
+# or, in the first trim
+# round, where its input pin is reached well after its net's driver, its
+# late pins are split off onto a copy of that driver beside it, fed from the
+# driver's own input. In the first trial the copy stood at the late pins'
+# centre, and its input wire of up to 120 um slowed the net that fed it:
+# the driver's siblings on that net came up to 44 ps late and a leaf whose
+# input slew the copy sharpened 56 ps early, against 25 ps a buffer within
+# a few picoseconds for the chains (run record R15).
+set branch_rounds 2
+set rounds 4
+set trim_percentile 0.95
+set trim_tolerance 10.0
+set split_wire 30.0
+set insert_slew 80.0
+
+# the cell that drives a clock net, if it is a buffer or a clock gate
+proc tree_cell {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[is_buffer $inst] || [is_gate $inst]} { return $inst }
+    return NULL
+}
+
+# the input pin of a tree cell or a sink
+proc tree_input {inst} {
+    if {[is_buffer $inst]} { return [$inst findITerm A] }
+    return [clock_pin $inst]
+}
+
+# largest, sum and count of the sink values below a clock pin's instance
+proc subtree {inst} {
+    global trim_values trim_memo
+    set name [$inst getName]
+    if {[dict exists $trim_memo $name]} { return [dict get $trim_memo $name] }
+    if {[dict exists $trim_values $name]} {
+        set v [dict get $trim_values $name]
+        set result [list $v $v 1]
+    } elseif {[is_buffer $inst] || [is_gate $inst]} {
+        set output [output_iterm $inst]
+        set result {}
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set child [subtree [$iterm getInst]]
+                if {![llength $child]} continue
+                if {![llength $result]} {
+                    set result $child
+                } else {
+                    lassign $result high sum count
+                    lassign $child child_high child_sum child_count
+                    set result [list [expr {max($high, $child_high)}] [expr {$sum + $child_sum}] [expr {$count + $child_count}]]
+                }
+            }
+        }
+    } else {
+        set result {}
+    }
+    dict set trim_memo $name $result
+    return $result
+}
+
+# the delay chain that the clock stage put ahead of a pin: the new buffers
+# above it, nearest first, each with this one load, standing where the pin is
+proc delay_chain {iterm} {
+    global buffer_prefix dbu
+    set chain {}
+    lassign [iterm_xy $iterm] x y
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match ${buffer_prefix}_* [$inst getName]] || ![is_buffer $inst]} break
+        set loads 0
+        foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+        if {$loads != 1} break
+        lassign [iterm_xy $driver] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > 5 * $dbu} break
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $chain
+}
+
+# one trim round
+proc trim {report last} {
+    global block dbu aims delay_step trim_percentile trim_tolerance split_wire insert_slew tile_insertion slew_limit
+    global trim_values trim_memo
+    lassign [register_arrivals] mean arrivals
+
+    # each sink's offset from its aim against the registers' mean
+    set trim_values {}
+    set register_values {}
+    dict for {name time} $arrivals {
+        set aim [expr {[dict exists $aims $name] ? [dict get $aims $name] : 0.0}]
+        dict set trim_values $name [expr {$time - $mean - $aim}]
+        lappend register_values [expr {$time - $mean - $aim}]
+    }
+    dict for {name time} [ram_arrivals] {
+        dict set trim_values $name [expr {$time - $mean - [dict get $aims $name]}]
+    }
+    foreach inst [$block getInsts] {
+        if {![is_tile $inst]} continue
+        dict set trim_values [$inst getName] [expr {[late_arrival [$inst findITerm clk]] + $tile_insertion - $mean}]
+    }
+    # the first trim round aims at a high percentile, the last at the
+    # median, which after the first lies near the first one's target, so
+    # that it only corrects the first one's misses
+    set register_values [lsort -real $register_values]
+    set percentile [expr {$last ? 0.5 : $trim_percentile}]
+    set target [lindex $register_values [expr {int($percentile * ([llength $register_values] - 1))}]]
+    set trim_memo {}
+    puts $report [format "trim to %.1f ps after the registers' mean of %.1f ps (%d%% of the registers at or below), late above %.1f ps" \
+        $target $mean [expr {int(100 * $percentile)}] [expr {$target + $trim_tolerance}]]
+
+    # late subtrees, top down from the clock port
+    set port_net [[$block findBTerm clk] getNet]
+    set splits {}
+    set changed {}
+    set removed 0
+    set queue [list $port_net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [driver_of $net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set values [subtree $inst]
+            if {![llength $values]} continue
+            lassign $values high
+            set excess [expr {$high - $target}]
+            if {$excess <= $trim_tolerance} continue
+            # a delay chain ahead of it gives back whole buffers, keeping the
+            # first, whose input takes the wire; in the last round the first
+            # goes too where its input slew is within the limit for clock
+            # pins, since then it only delays
+            set chain [delay_chain $iterm]
+            set keep 1
+            if {$last && [llength $chain] &&
+                [get_property [get_pins [pin_name [[lindex $chain end] findITerm A]]] slew_max] <= $slew_limit} {
+                set keep 0
+            }
+            set count [expr {min([llength $chain] - $keep, int(round($excess / $delay_step)))}]
+            if {$count > 0} {
+                if {$count < [llength $chain]} {
+                    set source [[[lindex $chain $count] findITerm Y] getNet]
+                } else {
+                    set source [[[lindex $chain end] findITerm A] getNet]
+                }
+                set old [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $source
+                prune $old
+                incr removed $count
+                dict set changed [$inst getName] 1
+                puts $report [format "%-48s at %+.1f ps: %d of its %d delay buffers taken out" [$inst getName] $high $count [llength $chain]]
+                continue
+            }
+            # a pin reached well after its driver is split off
+            if {!$last && $driver ne "NULL" && [is_buffer [$driver getInst]] &&
+                [late_arrival $iterm] - [late_arrival $driver] > $split_wire} {
+                dict lappend splits [$net getName] $iterm
+                dict set changed [$inst getName] 1
+                continue
+            }
+            if {[is_buffer $inst] || [is_gate $inst]} {
+                set output [output_iterm $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    puts $report "delay buffers taken out of late subtrees: $removed"
+    set split_count 0
+    dict for {net_name iterms} $splits {
+        set net [$block findNet $net_name]
+        set driver [[driver_of $net] getInst]
+        global added buffer_prefix db
+        while {[$block findInst ${buffer_prefix}_$added] ne "NULL" || [$block findNet ${buffer_prefix}_${added}_clk] ne "NULL"} { incr added }
+        set name ${buffer_prefix}_$added
+        incr added
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        $copy setLocation {*}[$driver getLocation]
+        $copy setPlacementStatus PLACED
+        set output [new_clock_net ${name}_clk]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $output
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr split_count
+        puts $report [format "%-48s %d late loads split off onto %s (%s)" $net_name [llength $iterms] $name [[$driver getMaster] getName]]
+    }
+    puts $report "late loads split off onto copies of their driver: $split_count"
+
+    # early subtrees get delay buffers, top down, each as many as its latest
+    # sink allows; a cell whose loads are all sinks is set by their mean
+    set inserted 0
+    set chains 0
+    set queue [list [list $port_net 0.0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue entry]
+        lassign $entry net added_delay
+        if {[$block findNet [$net getName]] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $changed [$inst getName]]} continue
+            set values [subtree $inst]
+            if {![llength $values]} continue
+            lassign $values high sum count
+            set cell [expr {[is_buffer $inst] || [is_gate $inst]}]
+            set sinks_only 1
+            if {$cell} {
+                set output [output_iterm $inst]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ([is_buffer [$load getInst]] || [is_gate [$load getInst]])} { set sinks_only 0 }
+                }
+            }
+            set room [expr {$target + $trim_tolerance - $high - $added_delay}]
+            if {$sinks_only} {
+                set wanted [expr {$target - $sum / $count - $added_delay}]
+                set buffers [expr {min(int(round($wanted / $delay_step)), int(floor($room / $delay_step)))}]
+            } else {
+                set buffers [expr {int(floor($room / $delay_step))}]
+            }
+            set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+            if {$buffers > 0 && ($sinks_only || $slew <= $insert_slew)} {
+                drive_through_buffers $iterm $net $buffers
+                incr inserted $buffers
+                incr chains
+                set added_delay_here [expr {$added_delay + $buffers * $delay_step}]
+            } else {
+                set added_delay_here $added_delay
+            }
+            if {$cell && !$sinks_only} { lappend queue [list [[output_iterm $inst] getNet] $added_delay_here] }
+        }
+    }
+    puts $report "delay buffers added: $inserted, in $chains chains"
+    flush $report
+}

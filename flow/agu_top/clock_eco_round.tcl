@@ -33,7 +33,11 @@ set before [net_pins]
 set masters [inst_masters]
 remove_fillers
 global_route -start_incremental
-balance $report [expr {$round == $rounds}]
+if {$round <= $branch_rounds} {
+    balance $report [expr {$round == $branch_rounds}]
+} else {
+    trim $report [expr {$round == $rounds}]
+}
 legalize_changed $masters
 puts $report "nets routed again: [unroute_touched $before]"
 flush $report
