@@ -193,8 +193,17 @@ timing budgets, clocks and resets) were reviewed in the same way.
      - medium
      - Open. Taking the SRAM and tile branches off the register tree's first
        levels would credit the common path back. The loss is inside the
-       sign-off figures, which carry the full derate.
-     - sign-off's setup at SS on the descriptor path
+       sign-off figures, which carry the full derate. The register tree
+       itself is two trees that part at the clock port: the tree builder
+       built one for the 44 clock gates and one, behind four delay buffers,
+       for the 419 ungated registers. In R15 the worst setup path runs from
+       the second to the first with about 5 ps of nominal skew and loses
+       54 ps to the derate on 540 ps of uncommon insertion a side. Feeding
+       the ungated registers' tree from deep in the gates' tree, or building
+       one tree, would credit most of it back; it needs a new tree stage and
+       a new build from there.
+     - sign-off's setup at SS on the descriptor path and on the paths
+       between the gated and ungated registers
    * - CR-5
      - The branches are balanced at SS only. Delay buffers shrink by about
        half at FF while wire delay does not, so a branch balanced against a
@@ -218,3 +227,21 @@ timing budgets, clocks and resets) were reviewed in the same way.
      - low
      - Restated under timing budgets.
      - sign-off's port budgets
+   * - CR-8
+     - The trim rounds balance the tree at SS with delay buffers. At FF a
+       buffer gives about half its delay at SS while wire does not, so a
+       subtree brought up with two or three buffers comes earlier at FF than
+       one without, and the spread and the port registers' window widen at
+       FF (port skew 45.0 ps at FF in R14 against 50).
+     - medium
+     - Sign-off measures the port skew at every corner, and hold is repaired
+       at FF in both modes after the last clock round.
+     - sign-off's port skew and hold at FF
+   * - CR-9
+     - A split copy of a slow net's driver, placed at its late pins' centre,
+       hangs up to 120 um of new input wire on the net above, which slows
+       that net's other loads and everything below them.
+     - high
+     - Seen in trial R15a (a sibling's subtree 44 ps late). The copy stands
+       beside its driver, so that the net above gains one pin and no wire.
+     - the clock stage's report of the registers' arrivals after each round

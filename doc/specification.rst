@@ -389,8 +389,10 @@ nearest the target. A subtree more than 10 ps after the target gives back
 buffers of a delay chain that an earlier round put ahead of it, always
 keeping the chain's first. Failing that, in the first trim round, a pin
 reached more than 30 ps after its net's driver moves, with the net's other
-late pins, onto a copy of the driver at their centre, fed from the driver's
-own input.
+late pins, onto a copy of the driver beside it, fed from the driver's own
+input; a copy at the late pins' centre hung its input wire on the net above
+and slowed that net's other loads (run record R15). After the two trim
+rounds the registers lay within 495.9 to 588.9 ps at SS (R15).
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than

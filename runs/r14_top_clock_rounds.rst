@@ -196,5 +196,5 @@ Not done
   tree stage's early-leaf rule open.
 * The tile's views were not rewritten, so the 10 to 20 ps of pessimism at SS
   setup stands.
-* The hand-off and release were not redone on this build; release 1.0 stays
-  R13's.
+* The hand-off and release were not redone with this run; they were done
+  on this build later as release 1.1 (run record R15).
