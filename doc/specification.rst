@@ -364,7 +364,7 @@ pin of a register or gate with more than 55 ps of slew at SS (about 48 ps at
 TT) and more than 25 um from its driver gets a buffer of its own beside it,
 which leaves room under the 60 ps limit at TT. The tree builder's leaf
 clusters hold at most 12 sinks within 25 um for the same reason. The touched
-nets are routed again, and the stage runs twice, the second time on the first
+nets are routed again, and the branch round runs twice, the second time on the first
 one's extracted wires. In the second round every clock pin over 55 ps gets a
 buffer fed from its own net, however near its driver, because a leaf cluster
 can straddle a macro and its wire then runs around it. A tap is judged by the

@@ -1,5 +1,5 @@
 R12 top from a clean checkout, with the ECO's hold-buffer trim and touch-up
-==========================================================================
+===========================================================================
 
 R11 ended its sign-off run open on slack only: setup -36.1 ps at SS, from
 the low descriptor macro to the Booth and stride inputs of the end tiles,

@@ -63,14 +63,14 @@ to 126 um and back), which gave 100.9 ps of slew at SS. The far-pin rule took
 only pins beyond 25 um. In the last round every clock pin over 55 ps at SS
 now gets a buffer fed from its own net.
 
-=============================================  ========  ======  =======  =======  ===========
-trial (registers' arrivals at SS)              route     mean    earliest latest   over 40 ps
-=============================================  ========  ======  =======  =======  ===========
-R13, two rounds                                R13       521.1   468.5    649.3    98
-every slow pin in every round, three rounds    R13       533.3   448.1    643.1    2,058
-R14, two rounds (as committed)                 R14       517.5   463.1    602.7    616
-R14 with a 10 ps tolerance for port branches   R14       516.5   435.3    593.4    891
-=============================================  ========  ======  =======  =======  ===========
+=============================================  ========  ======  ========  ========  ===========
+trial (registers' arrivals at SS)              route     mean    earliest  latest    over 40 ps
+=============================================  ========  ======  ========  ========  ===========
+R13, two rounds                                R13       521.1   468.5     649.3     98
+every slow pin in every round, three rounds    R13       533.3   448.1     643.1     2,058
+R14, two rounds (as committed)                 R14       517.5   463.1     602.7     616
+R14 with a 10 ps tolerance for port branches   R14       516.5   435.3     593.4     891
+=============================================  ========  ======  ========  ========  ===========
 
 The second trial buffered 243 pins in its first round, fed from ahead of
 their leaves, and each came back as a branch of its own. Its third round

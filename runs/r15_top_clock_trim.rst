@@ -50,15 +50,15 @@ as counted: from the chain's input to the cell's pin 35.4 ps for one buffer
 four, about 25 ps each once the sharper slew at the cell is counted.
 In R15 the copy stands beside its driver.
 
-==========================================  ======  =======  =======  ===========
-clock stage (registers' arrivals at SS)     mean    earliest latest   over 40 ps
-==========================================  ======  =======  =======  ===========
-R14, after two rounds                       517.5   463.1    602.7    616
-R15a, after the first trim round            563.1   476.4    647.2    1,983
-R15a, after the second trim round           561.0   513.9    647.1    823
-R15, after the first trim round             546.0   452.4    601.5    978
-R15, after the second trim round            543.2   495.9    588.9    124
-==========================================  ======  =======  =======  ===========
+==========================================  ======  ========  ========  ===========
+clock stage (registers' arrivals at SS)     mean    earliest  latest    over 40 ps
+==========================================  ======  ========  ========  ===========
+R14, after two rounds                       517.5   463.1     602.7     616
+R15a, after the first trim round            563.1   476.4     647.2     1,983
+R15a, after the second trim round           561.0   513.9     647.1     823
+R15, after the first trim round             546.0   452.4     601.5     978
+R15, after the second trim round            543.2   495.9     588.9     124
+==========================================  ======  ========  ========  ===========
 
 In R15's first trim round the chains of two and three buffers came within
 -3.0 +/- 6.9 and -5.6 +/- 7.0 ps of their prediction. Single buffers missed
