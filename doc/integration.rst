@@ -6,8 +6,9 @@ instances of the hardened tile ``agu_tile`` in a row along its south edge,
 two ``fakeram7_128x64`` descriptor-table macros and four ``fakeram7_64x256``
 request-queue macros, and it is placed between the vector register file on
 the south and the L1 data cache on the north. The unit is not signed off. The
-figures below come from run record R13 (``make signoff`` from a clean
-checkout, with the tile rebuilt equal to R06) unless another run is named.
+figures below come from run record R14, the build of release 1.1 (its top
+made with ``make`` from R13's clean build from the routing stage on, the
+tile and the top's placement R13's), or from R13 where a run is named.
 The open items are listed at the end.
 
 Outline and pins
@@ -66,7 +67,7 @@ feeds the macro more sparsely than this must budget the extra drop itself.
 level      share        drop                  run
 =========  ===========  ====================  ===========
 agu_tile   0.5%         0.165%                R13
-agu_top    2.5%         VDD 1.97%, VSS 2.17%  R13
+agu_top    2.5%         VDD 1.95%, VSS 2.17%  R14
 =========  ===========  ====================  ===========
 
 In the top's analysis each tile draws the power of its own sign-off run, and
@@ -89,6 +90,9 @@ SS        522.9 ps            230.6 ps            111.3 ps
 TT        386.7 ps            169.3 ps            82.4 ps
 FF        310.2 ps            134.7 ps            66.0 ps
 ========  ==================  ==================  =======================
+
+The table's figures are R13's. In R14 the project's clock-tree check reads
+the top registers' mean arrival at SS as 517.7 ps.
 
 The port budgets count from this mean arrival, so the chip's clock must reach
 the registers of the register file and of the L1 that exchange data with the
@@ -229,8 +233,8 @@ netlist, SPEF and SDC in a fresh ``sta`` session, with only the kit's Liberty
 (the sequential part from ``liberty/``), the SRAM models and the tile's
 hand-off views. It compares the worst setup slack at SS and the worst hold
 slack at SS and FF, in both modes, with the sign-off run's figures, and fails
-on a difference of more than 2 ps. On R13 every figure agreed within 0.3 ps
-(on R12 within 1.1 ps). The differences come from the reference register:
+on a difference of more than 2 ps. On R14 and R13 every figure agreed
+within 0.3 ps (on R12 within 1.1 ps). The differences come from the reference register:
 the hand-off SDC names one for all three corners, the sign-off run one for
 each corner.
 
@@ -238,17 +242,18 @@ Open items
 ----------
 
 The pending list in ``signoff/`` names every check that has not passed, with
-its current figure. Those figures will change with the next runs. In R13 they
+its current figure. Those figures will change with the next runs. In R14 they
 were as follows:
 
-- setup at SS misses by 23.6 ps on the tile's views, on 26 endpoints from the
-  low descriptor macro to the end tiles' Booth inputs, and by 6.1 ps in flat
-  timing of both levels (R13)
-- two signal pins are over the 320 ps slew limit, at 377.1 ps and 337.8 ps
-  at SS (R13)
-- clock slew at TT is 93.1 ps against 60 ps on three clock pins, and the port
-  skew 51.2 ps against 50 ps (R13)
-- the clock tree's skew across the hierarchy exceeds 100 ps at SS (R13)
+- setup at SS misses by 59.7 ps on 8 endpoints inside the top (the skid
+  buffer's counters and a queue write entry), the same in flat timing of
+  both levels; the paths into the tiles meet (+18.5 ps flat) (R14)
+- the clock tree's skew across the hierarchy is 155.2 ps at SS against
+  100 ps (R14)
+
+Signal slew, clock slew and port skew pass (285.0 ps, 44.8 ps at TT,
+45.0 ps at FF). A later run (R15) narrowed the skew to 121.4 ps but missed
+setup by 70.4 ps; it was not released.
 
 Hold passes at every corner. Until the pending list is empty, the views
 describe the best routed database and not a signed-off one.

@@ -219,7 +219,12 @@ agu_top   shift  SS      setup  654.2 ps    654.2 ps
 The stage-balance report (29.1 ps, PASS) and both fanout reports (worst 24,
 PASS) were written with their verdicts first. ``signoff run --release`` on
 the same build, with the lock compared, gave ``SIGNOFF PASS`` on the tile
-(28 passed) and RELEASE_TOP_RESULT on the top. This is release 1.1.
+(28 passed) and ``SIGNOFF FAIL`` on the top (28 passed; failed: slack,
+record), whose open items are those of ``signoff/pending``. This is
+release 1.1. A first release run of the top, started beside the tile's,
+failed ``levels`` as well (no run of the tile's own had judged its GDS):
+it had read the tile's sign-off folder while the tile's run had emptied
+it. It was run again alone.
 
 Not done
 --------

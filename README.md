@@ -13,8 +13,8 @@ descriptor-table macros and four 64 x 256 request-queue macros.
 
 The unit is **not signed off**. The figures below come from run record R14,
 `make signoff` on the build of commit 855048a, whose top was made from R13's
-clean build from the routing stage on (the flow as it stands; later commits
-change documents and records only). The tile `agu_tile` is signed off at
+clean build from the routing stage on (later commits add the clock stage's
+trim rounds, built in R15, and change documents and records). The tile `agu_tile` is signed off at
 1.0 GHz (`SIGNOFF PASS`, rebuilt bit for bit equal to R06). The top
 `agu_top` is routed with no routing, DRC or LVS violation, within its IR
 budget, at 51.8% utilization, and passes every check of its sign-off run but
@@ -23,7 +23,12 @@ to 59.7 ps at SS, behind clock-gate branches that the clock stage left 40 to
 50 ps off the registers' mean. The paths into the tiles meet. Of the
 project's own checks, flat timing fails on the same paths and the clock-tree
 check on 155.2 ps of skew across the hierarchy against 100. Every open item is
-listed with its figure in `signoff/pending`.
+listed with its figure in `signoff/pending`. The later run R15 added trim
+rounds to the clock stage and narrowed that skew to 121.4 ps, but ended
+10.7 ps worse on setup (-70.4 ps) with router markers left, so R14's build
+stays the best routed database and the one released. Its worst path has
+about 5 ps of nominal skew and loses 54 ps to the 5% derate, because the
+clock gates' tree and the ungated registers' tree part at the clock port.
 
 The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
 top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
@@ -51,17 +56,17 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 The figures come from the run records in `runs/`; the benches' figures come
 from `signoff run --only lock,design,bench` on each level.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of R13, made before the later run R14, whose build
-was not handed off or released: `make signoff` from a clean clone of commit
-b44d840, with `make handoff` on the same build. `signoff run --release` gave
-`SIGNOFF PASS` on `agu_tile` and `SIGNOFF FAIL` on `agu_top`, which fails on
-slack, clocks, signal slew and record, the items of `signoff/pending`. The
-hand-off views of the top therefore describe the best routed database, not a
-signed-off one. Read back in a fresh timer, they gave the sign-off run's
-worst slacks within 0.3 ps. The open items, with their figures, are in
-`signoff/pending` and in the integration notes.
+Release 1.1 is the build of R14 (`make signoff` on the build of commit
+855048a, made from R13's clean build from the routing stage on), handed off
+with `make handoff handoff-check` on that build: each level's hand-off
+netlist, SPEF and SDC, read in a fresh timer, gave the sign-off run's worst
+slacks within 0.3 ps. `signoff run --release` gave `SIGNOFF PASS` on
+`agu_tile` (28 passed, with the lock compared) and `SIGNOFF FAIL` (28 passed; failed: slack, record) on
+`agu_top`, whose open items are those of `signoff/pending` (setup and the
+sign-off record). The hand-off views of the top describe the best routed
+database, not a signed-off one. Release 1.0 was R13's build.
 
 ## Building and testing
 
@@ -85,8 +90,8 @@ on an illegal macro, a supply pin off its net, a constraint that matches
 nothing or an unconstrained endpoint. `signoff run --early` then runs on the
 tile's placed database and on the top's globally placed one, and the
 floorplan and scan check on the placed tile. The command ends with a line
-`N passed, N failed`. In the CI run on a clean clone of commit 4782392 it
-took 830 s (13 min 50 s) on four cores, with 13 steps passed and none failed,
+`N passed, N failed`. In the CI run on a clean clone of commit 0d1a93c it
+took 920 s (15 min 20 s) on four cores, with 13 steps passed and none failed,
 while other runs shared the machine. About six minutes of that are the
 benches, coverage and mutants, and four the top's power grid and global
 placement.
@@ -116,7 +121,9 @@ of that build was made again with `make` from the routing stage on (routing
 36 minutes, the clock stage 39, the ECO 37 on eight threads), and one
 `make signoff` on it ran both sign-off runs and the own checks: the tile
 passed, the top ended open on slack, and of the own checks 13 passed while
-flat timing and the clock-tree check failed.
+flat timing and the clock-tree check failed. In R15 a copy of R14's build
+was made again from the clock stage on (the clock stage's four rounds 77
+minutes, the ECO 54, the route fix 40, on eight threads).
 
     make handoff handoff-check
 
