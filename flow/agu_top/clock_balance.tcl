@@ -29,9 +29,57 @@ set delay_master BUFx4_ASAP7_75t_L
 # follow these two branch rounds (see below).
 set slew_limit 55.0
 set slew_reach 25.0
-# the tiles' flops lie about 230 ps (their Liberty insertion delay at SS)
-# behind their clock pins
-set tile_insertion 230.0
+# A tile's registers, as sign-off's clock check measures them (midway
+# between early and late arrival), lie behind its clock pin by the midpoint
+# of its view's min and max clock tree paths at SS, plus 0.2 ps for each
+# picosecond of slew at the pin over the 24 ps at which the view was written.
+# Until R16 the stage took each tile at its pin's late arrival plus 230 ps,
+# which is a late insertion, against registers measured midway: flat timing
+# of R16 put the tiles' registers 5 to 44 ps before the top's mean where the
+# stage saw them within 20 ps of it (u_tile4 at 518.3 ps against 562.7), the
+# main part of the 106.3 ps of skew across the hierarchy, and the cause of
+# the hold miss from u_tile4's outputs into the top at SS. The same run read
+# 213 ps from pin to registers at 25 ps of slew (the view: 215.8 ps), and
+# 222 to 236 ps behind the 61 to 150 ps of slew on the tiles fed from one
+# long net on the west side.
+set tile_view_slew 24.0
+set tile_slew_factor 0.2
+proc view_insertion {lib} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}
+        if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+            error "$lib: no rising $type on the clock pin"
+        }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+set tile_insertion [view_insertion $::env(TILE_LIB)]
+
+# a tile's registers' arrival at SS, midway, as estimated from its clock pin
+proc tile_arrival {inst} {
+    global tile_insertion tile_view_slew tile_slew_factor
+    set iterm [$inst findITerm clk]
+    set pin [get_pins [pin_name $iterm]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} { error "[pin_name $iterm] gets no clk at SS" }
+    set slew [get_property $pin slew_max]
+    expr {1e12 * [dict get $times clk slow] + $tile_insertion + $tile_slew_factor * max(0.0, $slew - $tile_view_slew)}
+}
+
+proc tile_line {} {
+    global block
+    set parts {}
+    foreach inst [$block getInsts] {
+        if {![is_tile $inst]} continue
+        lappend parts [format "%s %.1f" [$inst getName] [tile_arrival $inst]]
+    }
+    return "tiles' registers at SS, estimated midway from their clock pins (insertion [format %.1f $::tile_insertion] ps): [join [lsort $parts] {, }]"
+}
 # aims against the mean: SRAMs ahead, input-port registers ahead, output-port
 # registers after
 set ram_lead 40.0
@@ -265,7 +313,7 @@ proc far_pins {last} {
 
 # one round of edits on the timing of the routed wires
 proc balance {report last} {
-    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach tile_insertion
+    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach
     lassign [register_arrivals] mean arrivals
     set far_pins [far_pins $last]
 
@@ -284,7 +332,7 @@ proc balance {report last} {
     # behind its clock pin
     foreach inst [$block getInsts] {
         if {![is_tile $inst]} continue
-        dict set branches [$inst getName] [list [expr {[late_arrival [$inst findITerm clk]] + $tile_insertion}]]
+        dict set branches [$inst getName] [list [tile_arrival $inst]]
     }
 
     # the branches that this round moves or delays; a net below one of them
@@ -513,7 +561,7 @@ proc delay_chain {iterm} {
 
 # one trim round
 proc trim {report last} {
-    global block dbu aims delay_step trim_percentile trim_tolerance split_wire insert_slew tile_insertion slew_limit
+    global block dbu aims delay_step trim_percentile trim_tolerance split_wire insert_slew slew_limit
     global trim_values trim_memo
     lassign [register_arrivals] mean arrivals
 
@@ -530,7 +578,7 @@ proc trim {report last} {
     }
     foreach inst [$block getInsts] {
         if {![is_tile $inst]} continue
-        dict set trim_values [$inst getName] [expr {[late_arrival [$inst findITerm clk]] + $tile_insertion - $mean}]
+        dict set trim_values [$inst getName] [expr {[tile_arrival $inst] - $mean}]
     }
     # the first trim round aims at a high percentile, the last at the
     # median, which after the first lies near the first one's target, so

@@ -29,6 +29,7 @@ set aims [sink_aims]
 set report [open [file join $reports_dir clock_eco.txt] [expr {$round == 1 ? "w" : "a"}]]
 puts $report "round $round"
 puts $report [arrival_line {*}[register_arrivals]]
+puts $report [tile_line]
 set before [net_pins]
 set masters [inst_masters]
 remove_fillers
@@ -51,6 +52,7 @@ if {$round == $rounds} {
     read_routed_parasitics clock_eco_$round [file join $build_dir clock_eco_${round}_clock.spef]
     puts $report "after $rounds rounds"
     puts $report [arrival_line {*}[register_arrivals]]
+    puts $report [tile_line]
     dict for {name time} [ram_arrivals] { puts $report [format "%-40s clk at %.1f ps at SS" $name $time] }
 }
 close $report
