@@ -111,7 +111,7 @@ proc cell_slack {kind inst} {
     return $worst
 }
 
-# the clock tree stays as the clock stage balanced it
+# data swaps leave the clock tree as the clock stage balanced it
 proc is_clock_cell {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -205,6 +205,93 @@ foreach kind {min max} {
     puts $report "$name: endpoints left below the margin: [llength $left] [join $left { }]"
 }
 puts $report [format "cells swapped: %d, swaps undone: %d" $swaps $undone]
+
+# setup paths with no data cell left to swap: a clock buffer on the launching
+# register's own branch goes to SLVT, or one on the capturing register's own
+# branch to RVT, the slowest arc first
+# In R17, two skid counters missed setup by 8 ps behind SLVT cells only,
+# launched by a collect register whose gate's branch passes a BUFx4 of 107 ps
+# at SS. A swap is undone unless the endpoint gains, or when the design's
+# worst hold slack (with the shift paths) or setup slack falls below the lower
+# of its value before and the margin, or the slew at the buffer's loads rises
+# over 55 ps at SS where it was lower (the clock stage's limit, about 48 ps at
+# TT against the 60 ps of sign-off).
+set clock_slew_margin 55.0
+proc clock_chain {pin_name} {
+    global block
+    set cut [string last / $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells [string range $pin_name 0 [expr {$cut - 1}]]]]
+    set chain {}
+    if {$inst eq "NULL"} { return $chain }
+    set iterm [$inst findITerm CLK]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq ""} break
+        lappend chain $driver
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} { set iterm [$driver findITerm CLK] }
+    }
+    return $chain
+}
+
+proc arc_delay {inst} {
+    set name [$inst getName]
+    set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+    set output [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
+    expr {[get_property [get_pins $name/$output] arrival_max_rise] - [get_property [get_pins $name/$input] arrival_max_rise]}
+}
+
+# slack and startpoint of the worst setup path to an endpoint; a path object
+# does not outlive the mode's case analysis
+proc setup_path {endpoint} {
+    with_mode max {
+        set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+        list [get_property $path slack] [get_full_name [get_property $path startpoint]]
+    }
+}
+
+set clock_swaps 0
+foreach endpoint [lmap item [failing_endpoints max $margin(max)] { lindex $item 0 }] {
+    set launch [clock_chain [lindex [setup_path $endpoint] 1]]
+    set capture [clock_chain $endpoint]
+    set candidates {}
+    foreach {side chain other kind} [list launch $launch $capture max capture $capture $launch min] {
+        foreach inst $chain {
+            set master [[$inst getMaster] getName]
+            if {$inst in $other || ![string match BUF* $master]} continue
+            set to [twin $kind $master]
+            if {$to ne ""} { lappend candidates [list $inst [arc_delay $inst] $master $to $side] }
+        }
+    }
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        set slack [lindex [setup_path $endpoint] 0]
+        if {$slack >= $margin(max)} break
+        lassign $candidate inst delay master to side
+        set hold_before [design_slack min]
+        set setup_before [design_slack max]
+        set name [$inst getName]
+        set slew_before [cell_slew $name]
+        replace_cell $name [lindex [get_lib_cells */$to] 0]
+        set hold_after [design_slack min]
+        set setup_after [lindex [setup_path $endpoint] 0]
+        if {$hold_after < min($hold_before, $margin(min)) || $setup_after <= $slack ||
+            [design_slack max] < min($setup_before, $margin(max)) || [cell_slew $name] > max($slew_before, $clock_slew_margin)} {
+            replace_cell $name [lindex [get_lib_cells */$master] 0]
+            puts $report [format "  %s (%s clock, %.1f ps): %s to %s undone, setup %.1f ps, design hold %.1f ps" \
+                $name $side $delay $master $to $setup_after $hold_after]
+        } else {
+            incr clock_swaps
+            puts $report [format "  %s (%s clock, %.1f ps): %s to %s, setup %.1f to %.1f ps, design hold %.1f ps" \
+                $name $side $delay $master $to $slack $setup_after $hold_after]
+        }
+    }
+    puts $report [format "setup %s by clock buffers: now %.1f ps" $endpoint [lindex [setup_path $endpoint] 0]]
+    flush $report
+}
+puts $report "clock buffers swapped: $clock_swaps"
 set end(max) [design_slack max]
 set end(min) [design_slack min]
 puts $report [format "after: setup %.1f ps, hold %.1f ps" $end(max) $end(min)]
