@@ -5,7 +5,10 @@ source flow/agu_top/eco_common.tcl
 # The ECO's detailed routing can stop at its last round with markers left
 # between a few nets (196 in run record R11: shorts and end-of-line spacing
 # at new cells). The wiring of every signal and clock net that a marker names
-# is taken up and routed again on its guides, up to three times.
+# is taken up and routed again on its guides. From the second attempt on, the
+# signal nets of every cell within 1.5 um of a marker, and 3 um in the third,
+# are taken up with them: in R17 the second and third attempts rerouted the
+# same 75 nets into the same 92 markers, in the bus channel under the macros.
 read_stage eco
 set block [ord::get_db_block]
 
@@ -17,6 +20,51 @@ proc marker_nets {drc_report} {
         foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set nets $name 1 }
     }
     close $file
+    return [dict keys $nets]
+}
+
+# marker boxes in microns
+proc marker_boxes {drc_report} {
+    set boxes {}
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [list $x1 $y1 $x2 $y2]
+        }
+    }
+    close $file
+    return $boxes
+}
+
+# signal nets with a pin on a cell within reach of a marker; the clock
+# tree, and the tiles' and SRAMs' own pins, are left alone
+proc neighbour_nets {drc_report reach} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($reach * $dbu)}]
+    set boxes [lmap box [marker_boxes $drc_report] {
+        lassign $box x1 y1 x2 y2
+        list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+            [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]
+    }]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set other [$inst getBBox]
+        set left [$other xMin]
+        set bottom [$other yMin]
+        set right [$other xMax]
+        set top [$other yMax]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {$right < $x1 || $left > $x2 || $top < $y1 || $bottom > $y2} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] 1 }
+            }
+            break
+        }
+    }
     return [dict keys $nets]
 }
 
@@ -36,7 +84,11 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     flush $report
     if {$count == 0} break
     set taken 0
-    foreach name [marker_nets $drc_report] {
+    set names [marker_nets $drc_report]
+    if {$attempt > 1} {
+        set names [lsort -unique [concat $names [neighbour_nets $drc_report [expr {1.5 * ($attempt - 1)}]]]]
+    }
+    foreach name $names {
         set net [$block findNet $name]
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
         if {$net eq "NULL"} { error "marker names no net $name" }
