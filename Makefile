@@ -281,12 +281,14 @@ handoff-check:
 	cat $(HANDOFF_LOGS)/comparison.txt; \
 	exit $$status
 
-# whole sign-off runs, the tile's first, since the top reads its result
+# whole sign-off runs, the tile's first, since the top reads its result.
+# SIGNOFF_FLAGS=--record has them write their figures to runs/signoff.csv
+# instead of comparing them
 signoff-tile: $(TILE)/6_final.gds $(TILE_VIEWS) $(TILE)/final.png
-	$(SIGNOFF) run signoff/agu_tile.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/agu_tile.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: $(TOP)/6_final.gds $(TOP_VIEWS) $(TOP)/final.png check-bumps
-	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/agu_top.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks on the final databases

@@ -273,3 +273,28 @@ timing budgets, clocks and resets) were reviewed in the same way.
      - Hold is repaired at FF after the last clock round, and the swap stage
        closes what the route fix leaves.
      - sign-off's hold at FF
+   * - CR-12
+     - A timing view holds one clock-to-output value an arc for both checks.
+       The tile's SS view was written for setup (late delays with the
+       derate, at 206 ps of clock slew), and the top's sign-off read hold
+       from ``u_tile4``'s outputs at SS 68 ps kinder than flat timing (R16:
+       +65.9 ps against -2.8 ps). The top's flow repairs hold on the same
+       view, so nothing in the flow saw the miss.
+     - high
+     - Hold binds on the tiles' outputs (setup there has 394 ps and more,
+       flat, R16), so every corner's clock-to-output arcs now take the early
+       delays at the sharp end of the clock's slew; on R16's layout the SS
+       view so written reads that path 6.1 ps harder than flat timing. Setup
+       through the arcs is read up to 40 ps kind, which the flat-timing check
+       covers. Written after R17; no top has been built on it yet.
+     - flat timing, hold at SS from the tiles' outputs
+   * - CR-13
+     - The clock stage's branch moves may tap one net again and again across
+       rounds, and the stage limits the slew only at register and gate clock
+       pins. In R17 four of its buffers hung on one net from the south edge to
+       the north band and saw 451 to 490 ps of slew at SS, over the 320 ps
+       limit.
+     - high
+     - Open. A tap net's slew at every load, buffers included, must stay
+       under the limit before a branch may join it.
+     - sign-off's slew check

@@ -243,7 +243,8 @@ Open items
 ----------
 
 The pending list in ``signoff/`` names every check that has not passed, with
-its current figure. In R16 they were as follows:
+its current figure. On the delivered build (R16) two of the project's own
+checks fail:
 
 - flat timing of both levels: hold at SS misses by 2.8 ps from ``u_tile4``'s
   lane outputs into the top's collect registers, where the top's sign-off on
@@ -251,6 +252,15 @@ its current figure. In R16 they were as follows:
   pass (R16)
 - the clock tree's skew across the hierarchy is 106.3 ps at SS against
   100 ps, from ``u_tile4``'s registers to the top's latest (R16)
+
+A later build from R16's routing (R17) brought the clock tree to 92.1 ps
+but failed the sign-off command on slew and port skew, and read flat hold at
+SS -12.8 ps from ``u_tile2``'s outputs. It showed that the tile's SS view,
+written for setup, reads hold from the tiles' outputs up to 68 ps kinder
+than flat timing. A chip team timing the top on the delivered tile views
+should therefore check hold from the tiles' outputs at SS flat, or with
+views written for hold. The views are now written so, and are not yet part
+of a delivered build.
 
 Setup (+5.1 ps at SS), hold (+8.5 ps at SS, +2.4 ps at FF), signal slew
 (307.8 ps at SS), clock slew (43.5 ps at TT) and port skew (41.3 ps at SS)

@@ -365,9 +365,17 @@ sinks                                              aim against the mean at SS
 SRAM clock pins                                    40 ps ahead
 registers that capture from an input port          20 ps ahead
 registers that drive an output port                10 ps after
-a tile's flops, 230 ps behind its clock pin        at the mean
+a tile's registers (see below)                     at the mean
 every other register                               at the mean
 =================================================  ==========================
+
+Every arrival is taken as sign-off's clock check takes it, midway between
+the early and the late arrival. A tile's registers are taken at its clock
+pin's arrival plus the midpoint of the tile's min and max clock tree paths
+at SS (215.8 ps), plus 0.2 ps for each picosecond of slew at the pin over the
+24 ps at which the views are written. Flat timing of R16 gave 213 ps at
+25 ps of slew and 236 ps at 150 ps. The clock-tree stage still places the
+tile branch with the late 230 ps.
 
 The input-port registers have hundreds of picoseconds of setup to spare and
 take their hold from the ports' zero minimum delay, so they need no delay

@@ -22,11 +22,20 @@ own checks still fail, and the unit is therefore not closed: flat timing of
 both levels reads hold at SS -2.8 ps from `u_tile4`'s lane outputs into the
 top (the top's sign-off on the tile's views passes there), and the
 clock-tree check reads 106.3 ps of skew across the hierarchy against 100.
-Both are listed with their figures and causes in `signoff/pending`. R16
-grafted the ungated registers' tree onto the clock gates' tree in the
+R16 grafted the ungated registers' tree onto the clock gates' tree in the
 clock-tree stage, so that paths between them share their clock path, and
 added a stage that closes the last setup and hold misses by
 threshold-voltage swaps after the route fix.
+
+R17, built from R16's routing with the clock stage measuring the tiles as
+sign-off measures registers, brought the clock-tree check to 92.1 ps (pass)
+but fails the sign-off command on slew at four clock-stage buffers and on
+port skew at TT and FF, and reads flat hold at SS -12.8 ps from the tiles'
+outputs. It showed that the tile's SS view read hold from the tiles' outputs
+68 ps kinder than flat timing. The views are now written for hold on those
+arcs; no top has been built on them yet. The open items stand with their
+figures and causes in `signoff/pending`, and R16's build remains the
+signed-off one.
 
 The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
 top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
@@ -37,6 +46,7 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 |---|---|---|---|
 | core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +5.1 ps on the tile's views, +4.3 ps flat; routed and extracted | R16 |
 | hold at SS and FF | met | tile: +6.1 ps at FF; top: +8.5 ps at SS, +2.4 ps at FF on the tile's views; flat: -2.8 ps at SS (open), +2.4 ps at FF | R16 |
+| hold flat, latest build | met | -12.8 ps at SS (open), +4.3 ps at FF; sign-off failed on slew and port skew | R17 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
@@ -49,7 +59,7 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 | routing, DRC and LVS | no violation | both levels clean | R16 |
 | signal slew | 320 ps | top: 307.8 ps at SS | R16 |
 | top clock port skew and clock slew | 50 ps, 60 ps at TT | 41.3 ps (at SS); 43.5 ps at TT | R16 |
-| clock skew across the hierarchy (own check) | 100 ps at SS | 106.3 ps (open) | R16 |
+| clock skew across the hierarchy (own check) | 100 ps at SS | 106.3 ps (R16, signed off); 92.1 ps (R17, not signed off) | R16, R17 |
 | cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,760 (synthesis) | R01, R13 |
 
 The figures come from the run records in `runs/`; the benches' figures come
@@ -120,7 +130,9 @@ rebuilds both levels to GDS, runs `signoff run` on the tile and then on the
 top, and the project's own checks on the final databases: floorplan and scan
 targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
-of both levels together and the clock tree across the hierarchy. In R13 the
+of both levels together and the clock tree across the hierarchy. With
+`SIGNOFF_FLAGS=--record` both sign-off runs write their figures to
+`runs/signoff.csv` instead of comparing them. In R13 the
 same targets were made from a clean clone on eight threads in parts, so that
 the tile's sign-off could run beside the top's build: the tile to its views,
 then the top to its views beside the tile's sign-off run (this build stopped
