@@ -32,19 +32,24 @@ read_flow_constraints
 # block. With neither, a descriptor input's first buffer was timed at 0 ps of
 # slew instead of the 153 ps that the broadcast delivers at SS, the tile's OCV
 # was left out, and the view read 31 ps kinder than flat timing (run record
-# R12). So the delays are annotated with the derate, and each port gets the
-# slew of the routed top of R12: data ports the median over the eight tiles'
-# pins, the clock the end of the tiles' range (24 to 206 ps at SS) that is
+# R12). So the delays are annotated with the derate, and each data port gets
+# the slew of the routed top of R12, the median over the eight tiles' pins.
+# The input arcs take the clock at the end of the tiles' range that is
 # pessimistic for the check that the corner serves, setup at SS and TT and
-# hold at FF. The input arcs and the clock to output arcs want opposite ends,
-# so they are written in two runs. For hold, clock to output also takes the
-# early delays, since a view has only one.
+# hold at FF.
+#
+# The clock to output arcs serve hold at every corner, since hold binds on
+# them: flat timing of R16 read hold from the tiles' outputs into the top at
+# -2.8 ps and up at SS, and setup at 394 ps and up. They take the early
+# delays and the sharp end of the clock's slew. Written for setup at SS (late
+# delays at 206 ps of clock slew), they read hold from u_tile4's outputs 68 ps
+# kinder than flat timing (run record R17); written so, 6 ps harder. Setup
+# through them is then read about 50 ps kind at SS, which flat timing covers.
 set slews [dict get {
-    SS {descriptor 136 lane 34 control 105 inputs_clock 24 outputs_clock 206}
-    TT {descriptor 92 lane 22 control 86 inputs_clock 17 outputs_clock 198}
+    SS {descriptor 136 lane 34 control 105 inputs_clock 24 outputs_clock 24}
+    TT {descriptor 92 lane 22 control 86 inputs_clock 17 outputs_clock 17}
     FF {descriptor 67 lane 16 control 68 inputs_clock 195 outputs_clock 13}
 } $kit_corner]
-set check [dict get {SS setup TT setup FF hold} $kit_corner]
 set_input_transition [dict get $slews descriptor] [get_ports {in_base* in_stride* in_booth* in_records* in_swizzle in_raw in_index_shift* in_elem_shift*}]
 set_input_transition [dict get $slews lane] [get_ports {in_index* in_offset* in_mask* in_imm* in_soffset* scan_in*}]
 set_input_transition [dict get $slews control] [get_ports {hold in_valid rst_n scan_en}]
@@ -108,7 +113,7 @@ proc pin_groups {text} {
 }
 
 set inputs_text [write_side inputs [dict get $slews inputs_clock] late]
-set outputs_text [write_side outputs [dict get $slews outputs_clock] [expr {$check eq "hold" ? "early" : "late"}]]
+set outputs_text [write_side outputs [dict get $slews outputs_clock] early]
 
 # input pins from the first run, output pins from the second
 set view $inputs_text
