@@ -52,6 +52,11 @@ $(eval $(call top_stage,cts,place.odb,$(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST
 # the placed tile's views take the top no further than its placement
 $(TOP)/cts.sha: | routed-tile-views
 
+# the tree and every stage after it read the tile's fast view as well; made
+# from a clean checkout with 'make route-top', the fast view was not yet
+# written when the tree stage stamped its inputs
+$(TOP)/cts.sha: $(TOP_TILE_FAST_LIB)
+
 routed-tile-views:
 	@test "$(TILE_VIEW_SET)" = views || { echo "the top's clock tree and later stages need the routed tile's views, not $(TILE_VIEW_SET)"; exit 1; }
 
