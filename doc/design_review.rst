@@ -295,6 +295,14 @@ timing budgets, clocks and resets) were reviewed in the same way.
        the north band and saw 451 to 490 ps of slew at SS, over the 320 ps
        limit.
      - high
-     - Open. A tap net's slew at every load, buffers included, must stay
-       under the limit before a branch may join it.
-     - sign-off's slew check
+     - A branch tapped more than 25 um away gets its first buffer beside
+       the tap, so the tap net takes one buffer input on a short stub (a
+       clock gate so fed gets a second buffer beside it); a net takes at
+       most three of the stage's buffers over all rounds, at most 60 um of
+       new stub wire a round (far-pin buffers fed from ahead of their leaf
+       count too), and none once a load on it sees over 100 ps at SS. The
+       same wire made the three output-port registers behind one of the
+       buffers 66 ps late at FF, where wire delay does not shrink. The stage
+       reports every clock input over 100 ps and the port registers' worst
+       offset at SS and FF after its last round. First built in R18.
+     - sign-off's slew and port skew checks

@@ -390,7 +390,19 @@ one's extracted wires. In the second round every clock pin over 55 ps gets a
 buffer fed from its own net, however near its driver, because a leaf cluster
 can straddle a macro and its wire then runs around it. A tap is judged by the
 arrival at the pin where the new wire joins it, not at its driver, and no
-branch is fed from a net below a branch that the same round moves. A delay
+branch is fed from a net below a branch that the same round moves. A branch
+tapped more than 25 um away gets its first buffer beside the tap, so that the
+tap net carries one buffer input on a short stub and the buffer drives the
+long wire; a clock gate so fed gets a second buffer beside its clock pin. A
+tap net takes at most three of the stage's buffers over all rounds, and none
+once a load on it sees more than 100 ps of slew at SS. Every net takes at
+most 60 um of new stub wire a round, the far-pin buffers of the first branch
+round included, which hang their wire on their leaf's input net; a far pin
+that finds no room there is fed from its own net. With the buffers at
+the branches' inputs, four moves hung up to 90 um of wire each on one net,
+whose loads saw 490 ps of slew at SS, and the wire's delay, which scales
+little with the corner, put three output-port registers 66 ps after the
+mean at FF (run record R17). A delay
 buffer counts 25 ps at SS. The tiles' pins are balanced but get no
 buffer of their own, which came 44 to 55 ps late at the end of their 300 um
 wires (run record R11).

@@ -14,6 +14,28 @@ set tap_reach 90.0
 set tap_loads 3
 set delay_step 25.0
 set delay_master BUFx4_ASAP7_75t_L
+# A branch tapped further than slew_reach away gets its first buffer beside
+# the tap, so that the tap net carries one buffer input and a short stub, and
+# the buffer drives the long wire. Until R17 every buffer stood at the
+# branch's input, and each move hung up to 90 um of wire on the tap net: four
+# moves in two rounds hung four buffers on delaynet_18_clk (63 fF, from the
+# south edge to the north band), whose inputs then saw 451 to 490 ps of slew
+# at SS against the 320 ps limit, and whose wire delay (246 ps at SS, 200 at
+# FF) scales little with the corner, so that three output-port registers
+# behind one of them came 54 ps after the mean at TT and 66 ps at FF (run
+# record R17, design review CR-13). A net also takes at most tap_loads
+# buffers of this stage over all rounds, and none where a load already sees
+# more than tap_slew at SS. A clock gate so tapped gets a second buffer
+# beside it, since its clock pin would otherwise take the long wire's slew.
+set tap_slew 100.0
+# The far pins of the first branch round, fed from ahead of their leaves,
+# hang their wire on the leaf's input net in the same way: in a trial on R17's
+# routed database with the taps fixed, eleven skid registers of one gated
+# leaf, 50 to 110 um from the leaf's input net, brought that net's loads to
+# 342 ps of slew at SS. A net takes at most stub_budget um of such new wire in
+# a round, and none once a load on it sees more than tap_slew; a far pin that
+# finds no room is fed from its own net, as in the last branch round.
+set stub_budget 60.0
 # A clock pin of a register or gate whose slew at SS exceeds 55 ps and lies
 # more than 25 um from its driver gets a buffer of its own beside it, fed
 # from ahead of its leaf, and a branch tapped further away than that gets at
@@ -80,6 +102,44 @@ proc tile_line {} {
     }
     return "tiles' registers at SS, estimated midway from their clock pins (insertion [format %.1f $::tile_insertion] ps): [join [lsort $parts] {, }]"
 }
+# the clock tree's input pins (buffers, gates, registers, macros) over a slew
+# at SS, worst first
+proc clock_slew_line {limit} {
+    global block
+    set over {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+            if {$slew > $limit} { lappend over [list [pin_name $iterm] $slew] }
+        }
+    }
+    set over [lsort -real -decreasing -index 1 $over]
+    set worst [lmap entry [lrange $over 0 4] { format "%s %.1f" {*}$entry }]
+    format "clock input pins over %.0f ps of slew at SS: %d%s" $limit [llength $over] [expr {[llength $over] ? " ([join $worst {, }])" : ""}]
+}
+
+# the port registers' arrivals against the registers' mean at each loaded
+# corner, as sign-off's port skew check reads them at its corners
+proc port_register_line {} {
+    global aims
+    lassign [::clock_arrival::measure clk] name pins means
+    set parts {}
+    dict for {corner mean} $means {
+        set worst 0.0
+        set worst_name -
+        dict for {pin corners} $pins {
+            set inst [[sta::sta_to_db_inst [$pin instance]] getName]
+            if {![dict exists $aims $inst] || ![dict exists $corners $corner]} continue
+            set offset [expr {1e12 * ([dict get $corners $corner] - $mean)}]
+            if {abs($offset) > abs($worst)} { set worst $offset; set worst_name $inst }
+        }
+        lappend parts [format "%s %+.1f ps (%s)" $corner $worst $worst_name]
+    }
+    return "port registers' furthest arrival from the registers' mean: [join $parts {, }]"
+}
+
 # aims against the mean: SRAMs ahead, input-port registers ahead, output-port
 # registers after
 set ram_lead 40.0
@@ -229,7 +289,8 @@ proc new_clock_net {name} {
 
 # $count buffers in a chain ahead of the pin $iterm, fed by $source
 set added 0
-proc drive_through_buffers {iterm source count} {
+# The first buffer stands at first_xy where that is given (a tap's point).
+proc drive_through_buffers {iterm source count {first_xy {}}} {
     global added block buffer_prefix
     lassign [iterm_xy $iterm] x y
     set net $source
@@ -237,7 +298,11 @@ proc drive_through_buffers {iterm source count} {
         while {[$block findInst ${buffer_prefix}_$added] ne "NULL" || [$block findNet ${buffer_prefix}_${added}_clk] ne "NULL"} { incr added }
         set name ${buffer_prefix}_$added
         incr added
-        set buffer [new_buffer $name $x $y]
+        if {$i == 0 && [llength $first_xy]} {
+            set buffer [new_buffer $name {*}$first_xy]
+        } else {
+            set buffer [new_buffer $name $x $y]
+        }
         set output [new_clock_net ${name}_clk]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
@@ -312,10 +377,54 @@ proc far_pins {last} {
 }
 
 # one round of edits on the timing of the routed wires
+# the worst slew at SS on each clock net's loads, read before a round edits
+proc clock_net_slews {} {
+    global block
+    set slews {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+        }
+        dict set slews [$net getName] $worst
+    }
+    return $slews
+}
+
+# the distance in um from a pin to the nearest pin of a net
+proc nearest_pin {net iterm} {
+    global dbu
+    lassign [iterm_xy $iterm] x y
+    set nearest ""
+    foreach other [$net getITerms] {
+        lassign [iterm_xy $other] other_x other_y
+        set distance [expr {double(abs($other_x - $x) + abs($other_y - $y)) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    return $nearest
+}
+
+# whether a net may take a new stub of wire this round, and its booking
+proc stub_room {name stub} {
+    global net_slews stubs stub_budget tap_slew
+    set booked [expr {[dict exists $stubs $name] ? [dict get $stubs $name] : 0.0}]
+    expr {[dict exists $net_slews $name] && [dict get $net_slews $name] <= $tap_slew && $booked + $stub <= $stub_budget}
+}
+proc book_stub {name stub} {
+    global stubs
+    set booked [expr {[dict exists $stubs $name] ? [dict get $stubs $name] : 0.0}]
+    dict set stubs $name [expr {$booked + $stub}]
+}
+
 proc balance {report last} {
-    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach
+    global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach tap_slew buffer_prefix
+    global net_slews stubs
     lassign [register_arrivals] mean arrivals
     set far_pins [far_pins $last]
+    set net_slews [clock_net_slews]
+    set stubs {}
 
     # branches and their sinks, each counted from its own aim
     global aims
@@ -350,6 +459,7 @@ proc balance {report last} {
     # joins the net near one of its pins and sees that pin's arrival, which
     # far from the driver can be 150 ps after the driver's.
     set taps {}
+    set slow_taps 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [driver_of $net]
@@ -360,9 +470,18 @@ proc balance {report last} {
         }
         if {$below_change} continue
         set points {}
-        foreach iterm [$net getITerms] { lappend points [list {*}[iterm_xy $iterm] [late_arrival $iterm]] }
-        dict set taps [$net getName] [list [domain_of $net] [late_arrival $driver] $points 0]
+        set stage_loads 0
+        set worst_slew 0.0
+        foreach iterm [$net getITerms] {
+            lappend points [list {*}[iterm_xy $iterm] [late_arrival $iterm]]
+            if {![$iterm isInputSignal]} continue
+            set worst_slew [expr {max($worst_slew, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+            if {[string match ${buffer_prefix}_* [[$iterm getInst] getName]]} { incr stage_loads }
+        }
+        if {$worst_slew > $tap_slew} { incr slow_taps; continue }
+        dict set taps [$net getName] [list [domain_of $net] [late_arrival $driver] $points $stage_loads]
     }
+    puts $report [format "tap nets: %d, %d left out for a load over %.0f ps of slew at SS" [dict size $taps] $slow_taps $tap_slew]
 
     set moved 0
     set delayed 0
@@ -402,7 +521,8 @@ proc balance {report last} {
                 if {$point_arrival >= $arrival - $delay_step} continue
                 set distance [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
                 if {$distance > $tap_reach} continue
-                set needed [expr {$distance > $slew_reach ? 1 : 0}]
+                set needed [expr {$distance <= $slew_reach ? 0 : ([is_gate $inst] ? 2 : 1)}]
+                if {![stub_room $tap [expr {$needed ? 0.0 : $distance}]]} continue
                 set predicted [expr {$point_arrival + $wire_delay * $distance + $needed * $delay_step}]
                 if {$predicted > $wanted + $delay_step / 2} continue
                 set cost [expr {$wanted - $predicted}]
@@ -412,6 +532,7 @@ proc balance {report last} {
                     set best_predicted $predicted
                     set best_distance $distance
                     set best_needed $needed
+                    set best_xy [list $point_x $point_y]
                 }
             }
         }
@@ -420,7 +541,8 @@ proc balance {report last} {
             continue
         }
         set count [expr {$best_needed + int(round($best_cost / $delay_step))}]
-        drive_through_buffers $input [$block findNet $best] $count
+        drive_through_buffers $input [$block findNet $best] $count [expr {$best_needed ? $best_xy : {}}]
+        book_stub $best [expr {$best_needed ? 0.0 : $best_distance}]
         dict set taps $best [lreplace [dict get $taps $best] 3 3 [expr {[lindex [dict get $taps $best] 3] + 1}]]
         incr moved
         incr delayed $count
@@ -446,7 +568,14 @@ proc balance {report last} {
         set leaf [$driver getInst]
         set leaf_name [$leaf getName]
         set source [$iterm getNet]
-        if {!$last && [is_buffer $leaf]} { set source [[$leaf findITerm A] getNet] }
+        if {!$last && [is_buffer $leaf]} {
+            set upstream [[$leaf findITerm A] getNet]
+            set stub [nearest_pin $upstream $iterm]
+            if {[stub_room [$upstream getName] $stub]} {
+                set source $upstream
+                book_stub [$upstream getName] $stub
+            }
+        }
         set source_name [$source getName]
         drive_through_buffers $iterm $source 1
         incr far

@@ -30,6 +30,7 @@ set report [open [file join $reports_dir clock_eco.txt] [expr {$round == 1 ? "w"
 puts $report "round $round"
 puts $report [arrival_line {*}[register_arrivals]]
 puts $report [tile_line]
+puts $report [clock_slew_line $tap_slew]
 set before [net_pins]
 set masters [inst_masters]
 remove_fillers
@@ -53,6 +54,8 @@ if {$round == $rounds} {
     puts $report "after $rounds rounds"
     puts $report [arrival_line {*}[register_arrivals]]
     puts $report [tile_line]
+    puts $report [port_register_line]
+    puts $report [clock_slew_line $tap_slew]
     dict for {name time} [ram_arrivals] { puts $report [format "%-40s clk at %.1f ps at SS" $name $time] }
 }
 close $report
