@@ -420,7 +420,13 @@ the cell's input slew is at most 80 ps at SS; ahead of a cell that drives
 sinks only, or of a sink on a tree net, as many as bring its sinks' mean
 nearest the target. A subtree more than 10 ps after the target gives back
 buffers of a delay chain that an earlier round put ahead of it, always
-keeping the chain's first. Failing that, in the first trim round, a pin
+keeping the chain's first, and no more than keep its sinks' mean within
+10 ps of the target. A subtree whose latest sink is late but whose sinks'
+mean lies at or before the target is not moved as a whole: its late sinks
+are taken further down, and its early ones get delay buffers. Judged by its
+latest sink alone, one register about 100 ps late kept a gate's 204
+registers from their delay buffers in the first trim round, and in a trial
+had them pulled to 98 ps before the mean in the last (run record R18). Failing that, in the first trim round, a pin
 reached more than 30 ps after its net's driver moves, with the net's other
 late pins, onto a copy of the driver beside it, fed from the driver's own
 input; a copy at the late pins' centre hung its input wire on the net above

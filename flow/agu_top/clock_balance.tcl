@@ -733,9 +733,29 @@ proc trim {report last} {
             set inst [$iterm getInst]
             set values [subtree $inst]
             if {![llength $values]} continue
-            lassign $values high
+            lassign $values high sum count
             set excess [expr {$high - $target}]
             if {$excess <= $trim_tolerance} continue
+            # A subtree whose sinks lie on average at or before the target is
+            # not moved as a whole for its latest sinks: they are taken
+            # further down, and its early sinks get delay buffers below. In
+            # R18, and in a trial on R17's routed database, one collect
+            # register behind a far-pin buffer, about 100 ps after the mean,
+            # made the subtree above its gate's 204 registers late in the
+            # first trim round: it was split off, and so got no delay
+            # buffers. In the trial that left the gate's other leaves 68 ps
+            # before the mean, and the last round took out a buffer ahead of
+            # the gate for that one register (then 49.5 ps late), which left
+            # them 98 ps before it. R18 ended with that register the latest
+            # of the design (606.9 ps at SS against a mean of 527.2).
+            set subtree_mean [expr {$sum / $count}]
+            if {$subtree_mean <= $target} {
+                if {[is_buffer $inst] || [is_gate $inst]} {
+                    set output [output_iterm $inst]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+                continue
+            }
             # a delay chain ahead of it gives back whole buffers, keeping the
             # first, whose input takes the wire; in the last round the first
             # goes too where its input slew is within the limit for clock
@@ -746,7 +766,9 @@ proc trim {report last} {
                 [get_property [get_pins [pin_name [[lindex $chain end] findITerm A]]] slew_max] <= $slew_limit} {
                 set keep 0
             }
-            set count [expr {min([llength $chain] - $keep, int(round($excess / $delay_step)))}]
+            # as many as its latest sink asks and its sinks' mean allows
+            set count [expr {min([llength $chain] - $keep, int(round($excess / $delay_step)),
+                int(floor(($subtree_mean - $target + $trim_tolerance) / $delay_step)))}]
             if {$count > 0} {
                 if {$count < [llength $chain]} {
                     set source [[[lindex $chain $count] findITerm Y] getNet]
