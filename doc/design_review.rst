@@ -286,7 +286,9 @@ timing budgets, clocks and resets) were reviewed in the same way.
        delays at the sharp end of the clock's slew; on R16's layout the SS
        view so written reads that path 6.1 ps harder than flat timing. Setup
        through the arcs is read up to 40 ps kind, which the flat-timing check
-       covers. Written after R17; no top has been built on it yet.
+       covers. R18, the first top built on these views, reads flat hold
+       at SS from the tiles' outputs at +38.6 ps and up (R17: -12.8 ps), and
+       flat timing passes at every corner.
      - flat timing, hold at SS from the tiles' outputs
    * - CR-13
      - The clock stage's branch moves may tap one net again and again across
@@ -304,5 +306,22 @@ timing budgets, clocks and resets) were reviewed in the same way.
        same wire made the three output-port registers behind one of the
        buffers 66 ps late at FF, where wire delay does not shrink. The stage
        reports every clock input over 100 ps and the port registers' worst
-       offset at SS and FF after its last round. First built in R18.
+       offset at SS and FF after its last round. In R18 no clock input
+       exceeded 182 ps at SS, sign-off's slew check passed (285.1 ps) and
+       port skew passed at 49.7, 34.7 and 26.6 ps at SS, TT and FF.
      - sign-off's slew and port skew checks
+   * - CR-14
+     - The clock stage's trim rounds judge a subtree by its latest sink
+       alone. In R18 one collect register behind a far-pin buffer, 100 ps
+       after the mean, made the first trim round split off the subtree
+       above its gate's 204 registers, which then got no delay buffers, and
+       ended as the design's latest register (606.9 ps at SS); in a trial on
+       R17's routing the last round also pulled the gate's other registers
+       to 98 ps before the mean.
+     - medium
+     - A subtree is moved as a whole only where its sinks' mean lies after
+       the target, and no further than keeps that mean within 10 ps of it;
+       otherwise its late sinks are taken further down. Rerun on R18's
+       second-round database: 503.9 to 601.9 ps, 2 registers over 40 ps
+       from the mean (R18: 494.3 to 606.9 ps, 72). Not yet in a full build.
+     - the clock stage's report; the clock-tree check

@@ -259,8 +259,11 @@ SS -12.8 ps from ``u_tile2``'s outputs. It showed that the tile's SS view,
 written for setup, reads hold from the tiles' outputs up to 68 ps kinder
 than flat timing. A chip team timing the top on the delivered tile views
 should therefore check hold from the tiles' outputs at SS flat, or with
-views written for hold. The views are now written so, and are not yet part
-of a delivered build.
+views written for hold. The views are now written so. R18, built from a
+clean clone on those views, passes flat timing at every corner (hold at SS
++6.6 ps, from the tiles' outputs +38.6 ps and up) and every check of the
+sign-off command, but reads 130.1 ps of clock skew across the hierarchy
+(design review CR-14); it is not yet a delivered build.
 
 Setup (+5.1 ps at SS), hold (+8.5 ps at SS, +2.4 ps at FF), signal slew
 (307.8 ps at SS), clock slew (43.5 ps at TT) and port skew (41.3 ps at SS)
