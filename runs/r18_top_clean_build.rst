@@ -119,8 +119,9 @@ of it; the trim-round change of CR-14 brought it to +39.4 ps in its trial.
 With the two rows removed (commit d7ad720), ``signoff run
 signoff/agu_top.toml -j 6`` on the same build, with the record compared
 (a folder of its own, ``build/signoff_rerun``), passed electrical (13 of
-13), slack (36 of 36), clocks (16 of 16) and every other check that had
-finished when this record was written; its DRC check was still running.
+13), slack (36 of 36), clocks (16 of 16) and DRC (3 of 3, 2,382 s)::
+
+    SIGNOFF PASS agu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Own checks
 ----------

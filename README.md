@@ -20,7 +20,8 @@ routing, DRC or LVS violation, within its IR budget, at 51.9% utilization,
 with +7.1 ps of setup at SS and +5.2 ps of hold (worst corner). Its first sign-off run
 in `make signoff` failed only because two rows of `signoff/pending` named
 checks that now pass ("nothing fails under the pending row"); with the rows
-removed (commit d7ad720) the same build gave the result in R18's record.
+removed (commit d7ad720) the same build gave `SIGNOFF PASS` on `agu_top`
+(29 passed, the record compared with `runs/signoff.csv`).
 Of the project's own checks in the same `make signoff`, twelve pass, flat
 timing of both levels among them (setup +7.5 ps and hold +6.6 ps at SS,
 hold +4.8 ps at FF; R17 read -12.8 ps of hold at SS from the tiles'
