@@ -294,6 +294,7 @@ proc drive_through_buffers {iterm source count {first_xy {}}} {
     global added block buffer_prefix
     lassign [iterm_xy $iterm] x y
     set net $source
+    set made {}
     for {set i 0} {$i < $count} {incr i} {
         while {[$block findInst ${buffer_prefix}_$added] ne "NULL" || [$block findNet ${buffer_prefix}_${added}_clk] ne "NULL"} { incr added }
         set name ${buffer_prefix}_$added
@@ -306,12 +307,14 @@ proc drive_through_buffers {iterm source count {first_xy {}}} {
         set output [new_clock_net ${name}_clk]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
+        lappend made $name
         set net $output
     }
     set old [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
     prune $old
+    return $made
 }
 
 # clock buffers left without a load, and their nets, go once the
@@ -617,6 +620,22 @@ set trim_percentile 0.95
 set trim_tolerance 10.0
 set split_wire 30.0
 set insert_slew 80.0
+# A late subtree of at most 16 registers whose sinks' mean lies more than
+# 25 ps after the target, and which has no delay chain of the stage to give
+# back, is fed again from an earlier tap near it, as a branch round moves a
+# branch. In a rerun of rounds 3 and 4 on R18's second-round database the
+# two latest registers, u_band.u_collect.g_tile[0].live[0] at 601.9 ps and a
+# clone of u_band.u_collect.collect_store at 594.5 ps against a mean of
+# 536.7 ps, each stood behind a far-pin buffer of the branch rounds fed from
+# a leaf net whose pins lay 57 and 105 um away, and the first trim round had
+# split that leaf net off onto a copy of its driver beside the driver, which
+# kept the wire. Neither was left a chain to give back, so the last round
+# could not move them, and with the SRAMs' 40 ps lead they alone put the
+# design's skew over 100 ps. A subtree so moved misses its aim by up to a
+# few tens of picoseconds (run record R14), which the last round takes up
+# where it comes early.
+set retap_excess 25.0
+set retap_sinks 16
 
 # the cell that drives a clock net, if it is a buffer or a clock gate
 proc tree_cell {net} {
@@ -688,11 +707,102 @@ proc delay_chain {iterm} {
     return $chain
 }
 
+# the sinks below a tree cell, or the sink itself, by name
+proc subtree_sinks {inst} {
+    global trim_values
+    set name [$inst getName]
+    if {[dict exists $trim_values $name]} { return [list $name] }
+    set sinks {}
+    if {[is_buffer $inst] || [is_gate $inst]} {
+        set output [output_iterm $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend sinks {*}[subtree_sinks [$iterm getInst]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# the trim rounds' tap nets, read before the round edits: the outputs of the
+# tree's buffers with no load over tap_slew at SS, each with its domain, its
+# driver's arrival, each pin's place and arrival, and the stage's buffers on it
+proc trim_taps {} {
+    global block buffer_prefix tap_slew
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+        set points {}
+        set stage_loads 0
+        set worst_slew 0.0
+        foreach iterm [$net getITerms] {
+            lappend points [list {*}[iterm_xy $iterm] [late_arrival $iterm]]
+            if {![$iterm isInputSignal]} continue
+            set worst_slew [expr {max($worst_slew, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+            if {[string match ${buffer_prefix}_* [[$iterm getInst] getName]]} { incr stage_loads }
+        }
+        if {$worst_slew > $tap_slew} continue
+        dict set taps [$net getName] [list [domain_of $net] [late_arrival $driver] $points $stage_loads]
+    }
+    return $taps
+}
+
+# the tap for a subtree's input pin whose arrival plus the wire, and a
+# buffer if the wire is long, comes nearest to the wanted arrival without
+# passing it by more than half a step, as in the branch rounds; a net below a
+# cell that the round changes, or that it leaves without a load, serves as no
+# tap. Returns the tap, its point, distance, predicted arrival, the buffers
+# that the wire needs and the delay buffers that make up the rest.
+proc trim_tap {taps changed input wanted} {
+    global block dbu wire_delay tap_reach tap_loads delay_step slew_reach orphans
+    set inst [$input getInst]
+    set input_net [$input getNet]
+    set domain [domain_of $input_net]
+    set arrival [late_arrival $input]
+    lassign [iterm_xy $input] x y
+    set best {}
+    dict for {tap entry} $taps {
+        lassign $entry tap_domain tap_arrival points loads
+        if {$tap_domain ne $domain} continue
+        if {$tap eq [$input_net getName] || $loads >= $tap_loads} continue
+        if {$tap_arrival >= $arrival - $delay_step} continue
+        set net [$block findNet $tap]
+        if {$net eq "NULL" || [lsearch -exact $orphans $tap] >= 0} continue
+        set below_change 0
+        foreach cell [upstream_cells $net] {
+            if {[dict exists $changed $cell]} { set below_change 1; break }
+        }
+        if {$below_change} continue
+        foreach point $points {
+            lassign $point point_x point_y point_arrival
+            if {$point_arrival >= $arrival - $delay_step} continue
+            set distance [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
+            if {$distance > $tap_reach} continue
+            set needed [expr {$distance <= $slew_reach ? 0 : ([is_gate $inst] ? 2 : 1)}]
+            if {![stub_room $tap [expr {$needed ? 0.0 : $distance}]]} continue
+            set predicted [expr {$point_arrival + $wire_delay * $distance + $needed * $delay_step}]
+            if {$predicted > $wanted + $delay_step / 2} continue
+            set cost [expr {$wanted - $predicted}]
+            if {![llength $best] || $cost < [lindex $best end]} {
+                set best [list $tap [list $point_x $point_y] $distance $predicted $needed \
+                    [expr {int(round($cost / $delay_step))}] $cost]
+            }
+        }
+    }
+    return $best
+}
+
 # one trim round
 proc trim {report last} {
     global block dbu aims delay_step trim_percentile trim_tolerance split_wire insert_slew slew_limit
-    global trim_values trim_memo
+    global trim_values trim_memo retap_excess retap_sinks net_slews stubs
     lassign [register_arrivals] mean arrivals
+    set net_slews [clock_net_slews]
+    set stubs {}
+    set taps [trim_taps]
 
     # each sink's offset from its aim against the registers' mean
     set trim_values {}
@@ -722,6 +832,7 @@ proc trim {report last} {
     # late subtrees, top down from the clock port
     set port_net [[$block findBTerm clk] getNet]
     set splits {}
+    set retaps {}
     set changed {}
     set removed 0
     set queue [list $port_net]
@@ -734,6 +845,7 @@ proc trim {report last} {
             set values [subtree $inst]
             if {![llength $values]} continue
             lassign $values high sum count
+            set sinks $count
             set excess [expr {$high - $target}]
             if {$excess <= $trim_tolerance} continue
             # A subtree whose sinks lie on average at or before the target is
@@ -784,9 +896,25 @@ proc trim {report last} {
                 puts $report [format "%-48s at %+.1f ps: %d of its %d delay buffers taken out" [$inst getName] $high $count [llength $chain]]
                 continue
             }
-            # a pin reached well after its driver is split off
-            if {!$last && $driver ne "NULL" && [is_buffer [$driver getInst]] &&
-                [late_arrival $iterm] - [late_arrival $driver] > $split_wire} {
+            # a pin reached well after its driver is split off, unless its
+            # subtree is a few registers late enough to be fed again from an
+            # earlier tap, which is tried once this pass has ended
+            set splittable [expr {!$last && $driver ne "NULL" && [is_buffer [$driver getInst]] &&
+                [late_arrival $iterm] - [late_arrival $driver] > $split_wire}]
+            if {$subtree_mean - $target > $retap_excess && $sinks <= $retap_sinks} {
+                set names [subtree_sinks $inst]
+                set registers 1
+                foreach name $names {
+                    set sink [$block findInst $name]
+                    if {[is_tile $sink] || [is_ram $sink]} { set registers 0 }
+                }
+                if {$registers} {
+                    lappend retaps [list $iterm [expr {$subtree_mean - $target}] $high $names $splittable [$net getName]]
+                    dict set changed [$inst getName] 1
+                    continue
+                }
+            }
+            if {$splittable} {
                 dict lappend splits [$net getName] $iterm
                 dict set changed [$inst getName] 1
                 continue
@@ -798,6 +926,42 @@ proc trim {report last} {
         }
     }
     puts $report "delay buffers taken out of late subtrees: $removed"
+
+    # the few late registers, the latest first, fed again from an earlier
+    # tap; their sinks then count at the predicted arrival. One that finds no
+    # tap is split off as above where it may be, or left.
+    set retapped 0
+    foreach entry [lsort -real -decreasing -index 1 $retaps] {
+        lassign $entry iterm late high names splittable net_name
+        set inst [$iterm getInst]
+        set arrival [late_arrival $iterm]
+        set wanted [expr {$arrival - $late}]
+        set best [trim_tap $taps $changed $iterm $wanted]
+        if {![llength $best]} {
+            if {$splittable} {
+                dict lappend splits $net_name $iterm
+                set how "split off"
+            } else {
+                set how "left"
+            }
+            puts $report [format "%-48s %2d registers at %+.1f ps (latest %+.1f): no earlier tap within reach, %s" \
+                [$inst getName] [llength $names] $late $high $how]
+            continue
+        }
+        lassign $best tap xy distance predicted needed extra
+        set made [drive_through_buffers $iterm [$block findNet $tap] [expr {$needed + $extra}] [expr {$needed ? $xy : {}}]]
+        foreach name $made { dict set changed $name 1 }
+        book_stub $tap [expr {$needed ? 0.0 : $distance}]
+        dict set taps $tap [lreplace [dict get $taps $tap] 3 3 [expr {[lindex [dict get $taps $tap] 3] + 1}]]
+        set shift [expr {$predicted + $extra * $delay_step - $arrival}]
+        foreach name $names { dict set trim_values $name [expr {[dict get $trim_values $name] + $shift}] }
+        incr retapped
+        puts $report [format "%-48s %2d registers at %+.1f ps (latest %+.1f): input from %.1f to %s (%.1f um away, %.1f ps), %d buffers" \
+            [$inst getName] [llength $names] $late $high $arrival $tap $distance [expr {$predicted + $extra * $delay_step}] [expr {$needed + $extra}]]
+    }
+    puts $report "late subtrees fed from an earlier tap: $retapped"
+    if {$retapped} { set trim_memo {} }
+
     set split_count 0
     dict for {net_name iterms} $splits {
         set net [$block findNet $net_name]
