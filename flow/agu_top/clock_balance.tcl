@@ -726,15 +726,20 @@ proc subtree_sinks {inst} {
 }
 
 # the trim rounds' tap nets, read before the round edits: the outputs of the
-# tree's buffers with no load over tap_slew at SS, each with its domain, its
-# driver's arrival, each pin's place and arrival, and the stage's buffers on it
+# tree's buffers and clock gates with no load over tap_slew at SS, each with
+# its domain, its driver's arrival, each pin's place and arrival, and the
+# stage's buffers on it. A gate's own output is the earliest net of its
+# domain: without it, the first trim round of the rerun on R18's
+# second-round database found no earlier tap for u_desc_table's write_index
+# registers, 52 to 63 ps after the target behind far-pin buffers of the
+# descriptor-write gate's tree, whose other registers lay before it.
 proc trim_taps {} {
     global block buffer_prefix tap_slew
     set taps {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [driver_of $net]
-        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
+        if {$driver eq "NULL" || !([is_buffer [$driver getInst]] || [is_gate [$driver getInst]])} continue
         set points {}
         set stage_loads 0
         set worst_slew 0.0
@@ -781,7 +786,9 @@ proc trim_tap {taps changed input wanted} {
             if {$point_arrival >= $arrival - $delay_step} continue
             set distance [expr {double(abs($point_x - $x) + abs($point_y - $y)) / $dbu}]
             if {$distance > $tap_reach} continue
-            set needed [expr {$distance <= $slew_reach ? 0 : ([is_gate $inst] ? 2 : 1)}]
+            # a clock pin (a gate's or a register's) so fed gets a second
+            # buffer beside it, off the long wire's slew
+            set needed [expr {$distance <= $slew_reach ? 0 : ([is_buffer $inst] ? 1 : 2)}]
             if {![stub_room $tap [expr {$needed ? 0.0 : $distance}]]} continue
             set predicted [expr {$point_arrival + $wire_delay * $distance + $needed * $delay_step}]
             if {$predicted > $wanted + $delay_step / 2} continue
@@ -1003,15 +1010,30 @@ proc trim {report last} {
             lassign $values high sum count
             set cell [expr {[is_buffer $inst] || [is_gate $inst]}]
             set sinks_only 1
+            set rams_only [is_ram $inst]
             if {$cell} {
                 set output [output_iterm $inst]
                 if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+                set rams_only 1
                 foreach load [[$output getNet] getITerms] {
-                    if {[$load isInputSignal] && ([is_buffer [$load getInst]] || [is_gate [$load getInst]])} { set sinks_only 0 }
+                    if {![$load isInputSignal]} continue
+                    if {[is_buffer [$load getInst]] || [is_gate [$load getInst]]} { set sinks_only 0 }
+                    if {![is_ram [$load getInst]]} { set rams_only 0 }
                 }
             }
             set room [expr {$target + $trim_tolerance - $high - $added_delay}]
-            if {$sinks_only} {
+            if {$sinks_only && $rams_only} {
+                # An SRAM takes as many as bring it nearest its aim, up to
+                # half a step after it. Held to the tolerance, the high queue
+                # SRAM of bank 0 lay 14.2 ps before its aim in the last round
+                # of the rerun of rounds 3 and 4 with the subtrees fed from
+                # earlier taps, where a buffer would have put it 10.8 ps
+                # after; it stayed, routing moved it 7 ps earlier still, and
+                # it ended 57.8 ps before the registers' mean, the design's
+                # earliest sink and 104.7 ps before the latest register.
+                set wanted [expr {$target - $sum / $count - $added_delay}]
+                set buffers [expr {int(round($wanted / $delay_step))}]
+            } elseif {$sinks_only} {
                 set wanted [expr {$target - $sum / $count - $added_delay}]
                 set buffers [expr {min(int(round($wanted / $delay_step)), int(floor($room / $delay_step)))}]
             } else {
