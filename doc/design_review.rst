@@ -323,5 +323,23 @@ timing budgets, clocks and resets) were reviewed in the same way.
        the target, and no further than keeps that mean within 10 ps of it;
        otherwise its late sinks are taken further down. Rerun on R18's
        second-round database: 503.9 to 601.9 ps, 2 registers over 40 ps
-       from the mean (R18: 494.3 to 606.9 ps, 72). Not yet in a full build.
+       from the mean (R18: 494.3 to 606.9 ps, 72). In full builds since
+       R19.
+     - the clock stage's report; the clock-tree check
+   * - CR-15
+     - With CR-14's change the trim rounds still could not move a register
+       behind a far-pin buffer of the branch rounds that was fed over a long
+       wire and had no delay chain to give back: two collect registers stood
+       58 and 65 ps after the mean, and the descriptor-write index
+       registers, aimed 20 ps ahead, 35 to 42 ps after it. And an SRAM held
+       to the 10 ps tolerance was left 14 ps early in the last round: in
+       R19 bank 0's high queue SRAM ended 57.8 ps before the mean, 104.7 ps
+       before the latest register at SS.
+     - medium
+     - A late subtree of at most 16 registers with no chain to give back is
+       fed again from an earlier tap of its own domain, a clock gate's own
+       output included, with a second buffer beside a clock pin fed from
+       afar; an SRAM takes the delay buffers that bring it nearest its aim.
+       R20: registers 505.6 to 571.9 ps, none over 40 ps from the mean,
+       SRAMs 488.4 to 508.9 ps; the clock-tree check 84.2 ps at SS.
      - the clock stage's report; the clock-tree check

@@ -263,7 +263,11 @@ views written for hold. The views are now written so. R18, built from a
 clean clone on those views, passes flat timing at every corner (hold at SS
 +6.6 ps, from the tiles' outputs +38.6 ps and up) and every check of the
 sign-off command, but reads 130.1 ps of clock skew across the hierarchy
-(design review CR-14); it is not yet a delivered build.
+(design review CR-14); it is not yet a delivered build. R20, built from
+R18's routing with the clock stage of design review CR-15, passes every
+check of the sign-off command at both levels and every own check: flat
+setup +6.6 ps and hold +6.0 ps at SS, hold +4.9 ps at FF, 84.2 ps of clock
+skew across the hierarchy at SS. It has not been released or handed off.
 
 Setup (+5.1 ps at SS), hold (+8.5 ps at SS, +2.4 ps at FF), signal slew
 (307.8 ps at SS), clock slew (43.5 ps at TT) and port skew (41.3 ps at SS)

@@ -426,12 +426,24 @@ mean lies at or before the target is not moved as a whole: its late sinks
 are taken further down, and its early ones get delay buffers. Judged by its
 latest sink alone, one register about 100 ps late kept a gate's 204
 registers from their delay buffers in the first trim round, and in a trial
-had them pulled to 98 ps before the mean in the last (run record R18). Failing that, in the first trim round, a pin
-reached more than 30 ps after its net's driver moves, with the net's other
-late pins, onto a copy of the driver beside it, fed from the driver's own
-input; a copy at the late pins' centre hung its input wire on the net above
-and slowed that net's other loads (run record R15). After the two trim
-rounds the registers lay within 495.9 to 588.9 ps at SS (R15).
+had them pulled to 98 ps before the mean in the last (run record R18). A
+late subtree of at most 16 registers whose sinks' mean lies more than 25 ps
+after the target, with no chain to give back, is fed again from an earlier
+tap of its own domain within 90 um, a clock gate's own output included, as
+a branch round moves a branch, the latest first; a clock pin so fed from
+more than 25 um away gets a second buffer beside it. Registers behind
+far-pin buffers of the branch rounds, fed from leaf nets up to 105 um away,
+could otherwise be moved neither way, and stayed the design's latest, 42 to
+66 ps after the mean (run records R18, R19). Failing both, in the first trim
+round, a pin reached more than 30 ps after its net's driver moves, with the
+net's other late pins, onto a copy of the driver beside it, fed from the
+driver's own input; a copy at the late pins' centre hung its input wire on
+the net above and slowed that net's other loads (run record R15). An SRAM
+takes the delay buffers that bring it nearest its aim, up to half a step
+after it: held to the 10 ps tolerance, one was left 14 ps early in the last
+round and ended 58 ps before the mean, 105 ps before the latest register
+(R19). After the two trim rounds the registers lay within 505.6 to 571.9 ps at SS
+(R20).
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than

@@ -9,35 +9,28 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top routed](runs/img/r18_top_final.png)
+![agu_top routed](runs/img/r20_top_final.png)
 
-Both levels pass the sign-off command on a build made from a clean clone.
-The figures below come from run record R18, made with `make` in a fresh
-clone (commits 0aeb0f5 to 91d6980, every stage's inputs those of 91d6980):
-the tile `agu_tile` gives `SIGNOFF PASS` (26 passed), and the top `agu_top`
-passes every check of the sign-off command at 1.0 GHz, routed with no
-routing, DRC or LVS violation, within its IR budget, at 51.9% utilization,
-with +7.1 ps of setup at SS and +5.2 ps of hold (worst corner). Its first sign-off run
-in `make signoff` failed only because two rows of `signoff/pending` named
-checks that now pass ("nothing fails under the pending row"); with the rows
-removed (commit d7ad720) the same build gave `SIGNOFF PASS` on `agu_top`
-(29 passed, the record compared with `runs/signoff.csv`).
-Of the project's own checks in the same `make signoff`, twelve pass, flat
-timing of both levels among them (setup +7.5 ps and hold +6.6 ps at SS,
-hold +4.8 ps at FF; R17 read -12.8 ps of hold at SS from the tiles'
-outputs), and the clock-tree check fails: 130.1 ps of skew across the
-hierarchy at SS against 100, from one register that the clock stage left
-late (`signoff/pending`, design review CR-14). The unit is therefore not
-closed.
+The figures below come from run record R20, made with `make` in a fresh
+clone of commit b2b8a8e from the clock stage on, with R18's build folder
+copied in for the stages up to routing (R18 built them from a clean clone;
+no input of theirs has changed since, and `make` redid none of them). The
+tile `agu_tile` gives `SIGNOFF PASS` (26 passed) and the top `agu_top`
+gives `SIGNOFF PASS` (28 passed, its figures written to `runs/signoff.csv`), at 1.0 GHz, routed with no routing, DRC or LVS violation,
+within its IR budget, with +6.6 ps of setup at SS and +5.2 ps of hold
+(worst corner). All thirteen of the project's own checks pass on the same build, flat
+timing of both levels (setup +6.6 ps and hold +6.0 ps at SS, hold +4.9 ps
+at FF) and the clock tree across the hierarchy (84.2 ps of skew at SS
+against 100) among them.
 
-R18 is the first top built on the tile's views written for hold on the
-clock-to-output arcs, and with the clock stage keeping long wire off its tap
-nets (design review CR-12, CR-13); R17 had failed sign-off on slew and port
-skew from that wire. A change to the clock stage's trim rounds found in R18
-(CR-14) is committed after it and not yet in a full build. The open items
-stand with their figures and causes in `signoff/pending`. Release 1.2 is
-still R16's build; R18 is not released. `runs/signoff.csv` holds R18's
-figures, written by its sign-off runs with `--record`.
+R20 is the first build whose clock stage feeds late register subtrees from
+earlier taps, a clock gate's own output included, and rounds the SRAMs'
+delay to their aim (design review CR-14, CR-15); R18, built wholly from a
+clean clone, had failed the clock-tree check at 130.1 ps. `signoff/pending` holds no row. R20 is not one `make signoff` from a
+clean checkout: its stages up to routing are R18's.
+Release 1.2 is still R16's build; R20 is not released and not handed off.
+`runs/signoff.csv` holds R20's figures, written by its sign-off runs with
+`--record`.
 
 The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
 top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
@@ -46,21 +39,21 @@ top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +7.1 ps on the tile's views, +7.5 ps flat; routed and extracted | R16 (tile), R18 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.2 ps, the worst over the corners, on the tile's views; flat: +6.6 ps at SS, +4.8 ps at FF | R16 (tile), R18 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +6.6 ps on the tile's views, +6.6 ps flat; routed and extracted | R16 (tile), R20 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.2 ps, the worst over the corners, on the tile's views; flat: +6.0 ps at SS, +4.9 ps at FF | R16 (tile), R20 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.1 ps spread, routed | R16 |
-| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.9% routed | R06, R18 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.9% routed | R06, R20 |
 | channels between tiles | at most 10 um | 6.05 um, kept free of cells | R11 |
 | SLVT share | at most 35% a level | tile 10.7%, top 3.5%, routed | R16 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.18% worst rail | R06, R18 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.18% worst rail | R06, R20 |
 | register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R16 |
 | routing, DRC and LVS | no violation | both levels clean | R16 |
-| signal slew | 320 ps | top: 285.1 ps at SS | R18 |
-| top clock port skew and clock slew | 50 ps, 60 ps at TT | 49.7 ps (at SS); 46.8 ps at TT | R18 |
-| clock skew across the hierarchy (own check) | 100 ps at SS | 130.1 ps (open, R18); 92.1 ps (R17, not signed off) | R17, R18 |
+| signal slew | 320 ps | top: 306.3 ps at SS | R20 |
+| top clock port skew and clock slew | 50 ps, 60 ps at TT | 35.1 ps (at SS); 43.2 ps at TT | R20 |
+| clock skew across the hierarchy (own check) | 100 ps at SS | 84.2 ps at SS, 82.1 ps at TT | R20 |
 | cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,760 (synthesis) | R01, R13 |
 
 The figures come from the run records in `runs/`; the benches' figures come
@@ -76,7 +69,7 @@ within 0.3 ps. `signoff run --release`, from the project root with the
 lock compared, gave `SIGNOFF PASS` on `agu_tile` (28 passed) and
 `SIGNOFF PASS` on `agu_top` (30 passed, the record compared with
 `runs/signoff.csv`). The project's own flat-timing and clock-tree checks
-still fail on this build (see above and `signoff/pending`). Not tagged.
+failed on that build (run record R16, integration notes). Not tagged.
 
 ## Release 1.1
 
