@@ -5,7 +5,9 @@ This manual gives what is seen at the ports and software-visible registers of
 ``agu_top`` and of its hardened tile ``agu_tile``, cycle by cycle, so that the
 block can be verified from it. Times are rising edges of ``clk`` unless another
 clock is named. A transfer on a valid/ready port happens at an edge where both
-signals are sampled high. Every ready and valid output is driven from a
+signals are sampled high. On the operand and descriptor write ports the
+source may change or withdraw its offer before the transfer; only what is
+sampled at the transfer edge counts. Every ready and valid output is driven from a
 flip-flop and does not depend on the valid or ready it is paired with.
 
 Ports of agu_top
@@ -94,6 +96,8 @@ signal           dir    width  meaning
 ``apb_ready``    out    1      the access completes at this ``apb_clk`` edge
 ``apb_slverr``   out    1      the access failed, valid while ``apb_ready`` is high
 ===============  =====  =====  ==============================================
+
+``apb_clk`` may stop between accesses, but not during either reset.
 
 ``apb_rdata`` and ``apb_slverr`` are 0 in every cycle in which ``apb_ready``
 is low. ``apb_ready`` is high for exactly one cycle for each access.
@@ -187,8 +191,9 @@ Back-pressure
 -------------
 
 ``op_ready`` is low in a cycle when any of these holds: the core is in reset
-or will enter it at the next edge, the pipeline hold is asserted, or a
-descriptor write is pending. The hold is asserted when the two-entry skid
+(from the edge at which the core reset is asserted to the edge after the one
+that releases it), the pipeline hold is asserted, or a descriptor write is
+pending, and high in every other cycle. The hold is asserted when the two-entry skid
 buffer ahead of the coalescer is full, and freezes every pipeline stage from
 the operand registers to the coalescer input at once, so no accepted
 instruction is lost or repeated however long ``rq_ready`` stays low.
@@ -252,7 +257,8 @@ completes with ``apb_slverr`` = 1, read data 0 and no effect.
 
 An access takes the setup cycle, then at least three ``apb_clk`` cycles
 while it crosses into the core domain by a four-phase request and
-acknowledge handshake, and completes with ``apb_ready``. The address, write
+acknowledge handshake, and completes with ``apb_ready`` in the cycle after
+them, so ``apb_ready`` is high in the fourth access cycle at the earliest. The address, write
 data and direction are held in the APB domain until the core has
 acknowledged, and the read data and error flag are held in the core domain
 until the APB side has taken them.
@@ -272,17 +278,22 @@ Both pins are synchronized into their own clock by two flip-flops, and a
 third flip-flop applies the reset. The core reset is asserted after the third
 ``clk`` edge at which ``rst_n`` is sampled low and released after the third
 edge at which it is sampled high. ``op_ready``, ``dw_ready`` and ``rq_valid``
-fall at the same edge at which the core reset is asserted, and may rise again
-only at the edge after the one that releases it, so no transfer is accepted or
+fall at the same edge at which the core reset is asserted. ``op_ready`` and
+``dw_ready`` rise again at the edge after the one that releases it, and
+``rq_valid`` no earlier, so no transfer is accepted or
 offered while the logic behind the port is in reset, including the first reset
 cycle. The APB side treats ``apb_ready`` the same way with its own reset. A request that was
 offered when the core reset arrives is withdrawn. Instructions in flight and
-requests in the queue are discarded. ``apb_ready`` is low likewise while the
+requests in the queue are discarded. So is a descriptor write that has not
+been written to the macro by the edge at which the core reset is asserted,
+one accepted at that edge included, and the table keeps the old entry. An
+instruction accepted at that edge is discarded too. ``apb_ready`` is low likewise while the
 APB side is in reset.
 
 ``rst_n`` is also synchronized into the ``apb_clk`` domain. While the APB side
 sees the core in reset, a pending access ends with ``apb_slverr`` = 1 and
-read data 0, and a new access completes that way in its first access cycle.
+read data 0, with ``apb_ready`` high in the cycle after the third ``apb_clk``
+edge at which ``rst_n`` is sampled low, and a new access completes that way in its first access cycle.
 An access whose start is sampled while ``rst_n`` is low ends with
 ``apb_slverr``; one whose start is four or more ``apb_clk`` edges after
 ``rst_n`` rose is performed. The start is the setup cycle, or, for an access
@@ -302,7 +313,9 @@ not read.
 An APB reset alone leaves the core domain untouched. An access cut short by
 it is performed at most once, with the address and data that were offered,
 because the held address and data have no reset and the core acts only on a
-rising request.
+rising request. An access that the master still offers when the APB reset
+ends is taken up again and may be performed a second time, which none of
+these registers can show.
 
 Scan
 ----
