@@ -228,8 +228,8 @@ The queue holds up to 128 requests in four single-port macros, two banks of
 two macros side by side, selected by bit 0 of the entry number. In each cycle
 a bank serves either one read or one write. Where the read of one entry and
 the write of another meet in the same bank, the read goes first and the write
-waits one cycle in a one-entry write buffer. This changes no order and no
-content, and the next cycle's read is in the other bank. A two-entry prefetch
+waits in a write buffer of one entry a bank. This changes no order and no
+content and holds up no other request. A two-entry prefetch
 behind the read side keeps one request leaving every cycle while ``rq_ready``
 is high.
 

@@ -161,13 +161,18 @@ macros side by side. Entries are written and read in order.
 A bank serves one access a cycle. The read decision is taken from registered
 state alone: a read is issued when an entry has been written and not read and
 the prefetch, the output register and the read in flight together hold fewer
-than three requests. Where the read and the waiting write fall in the same
-bank, the read goes first and the write waits one cycle in the write buffer.
-The next read is then in the other bank, so the write waits at most one cycle.
-The prefetch has two entries, which covers the read in flight and the request
-being taken, so one request leaves every cycle while ``rq_ready`` is high. The
-coalescer stops while all 128 entries, the write buffer included, are
-allocated.
+than three requests. The prefetch has two entries, which covers the read in
+flight and the request being taken, so one request leaves every cycle while
+``rq_ready`` is high.
+
+The write buffer holds one entry for each bank, since consecutive entries lie
+in different banks. Entries are written to the macros in order. Where a read
+and the older waiting entry fall in the same bank, the read goes first and
+the entry waits. In a cycle without a read, both waiting entries are written.
+The buffer can fill only in the cycle after a read in the older entry's bank,
+and any read in the next cycle is in the other bank, so the older entry then
+leaves and the buffer takes a request in every cycle. The coalescer stops only
+while all 128 entries, the write buffer included, are allocated.
 
 Clocks and resets
 -----------------
@@ -623,4 +628,8 @@ Top clock tree balanced again after routing            Routed detours at the cen
                                                        window.
 Input-port registers clocked 20 ps ahead of the        2,304 hold cells (235 um2) stood on the operand inputs of R12,
 mean, output-port registers 10 ps after it             whose registers have hundreds of picoseconds of setup to spare.
+Write buffer of one entry a bank, not one entry        With one entry, a write held by a read in its bank kept the next
+                                                       request out for a cycle, and an odd-length ``rq_ready`` stall
+                                                       left the pointers in step, so single-request streams lost an
+                                                       operand cycle at every later stall.
 =====================================================  =================================================================

@@ -53,8 +53,10 @@ module agu_queue
   assign request = {request_split, request_last, request_first, request_store, request_size, request_tag, request_zero, request_offset, request_lanes, request_line};
 
   // queue state
-  logic       write_valid;
-  logic [6:0] write_ptr;
+  logic [1:0] buffered;
+  logic       write_bank;
+  logic [5:0] write_row0;
+  logic [5:0] write_row1;
   logic [6:0] read_ptr;
   logic [7:0] used;
   logic       fetch_valid;
@@ -63,31 +65,42 @@ module agu_queue
   logic       prefetch_head;
 
   // read decision, from registers only
+  logic [1:0] buffered_count;
   logic       unread;
   logic [2:0] outstanding;
   logic       read_issue;
-  logic       write_blocked;
-  logic       write_go;
 
-  assign unread = |used[7:1] | used[0] & ~write_valid;
+  assign buffered_count = {1'b0, buffered[0]} + {1'b0, buffered[1]};
+  assign unread = used > {6'd0, buffered_count};
   assign outstanding = {1'b0, prefetch_count} + {2'd0, rq_valid} + {2'd0, fetch_valid};
   assign read_issue = unread & (outstanding < 3'd3);
 
-  // a read and a write in one bank: the read goes first
-  assign write_blocked = read_issue & (read_ptr[0] == write_ptr[0]);
-  assign write_go = write_valid & ~write_blocked;
-  assign can_take = ~used[7] & (~write_valid | write_go);
+  // write buffer, one entry a bank. entries reach the macros in order and a
+  // read goes first in its bank. the buffer is full only after a read in the
+  // older entry's bank, so that entry always leaves in the next cycle.
+  logic [1:0] write_go;
+  logic       take_bank;
+
+  assign write_go[0] = buffered[0] & (~read_issue | read_ptr[0] & ~write_bank);
+  assign write_go[1] = buffered[1] & (~read_issue | ~read_ptr[0] & write_bank);
+  assign take_bank = write_bank ^ buffered[0] ^ buffered[1];
+  assign can_take = ~used[7];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_ptr   <= '0;
+      buffered    <= '0;
+      write_bank  <= 1'b0;
+      write_row0  <= '0;
+      write_row1  <= '0;
       read_ptr    <= '0;
       used        <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      write_valid <= take | write_valid & ~write_go;
-      write_ptr   <= write_ptr + {6'd0, write_go};
+      buffered[0] <= buffered[0] & ~write_go[0] | take & ~take_bank;
+      buffered[1] <= buffered[1] & ~write_go[1] | take & take_bank;
+      write_bank  <= write_bank ^ write_go[0] ^ write_go[1];
+      write_row0  <= write_row0 + {5'd0, write_go[0]};
+      write_row1  <= write_row1 + {5'd0, write_go[1]};
       read_ptr    <= read_ptr + {6'd0, read_issue};
       used        <= used + {7'd0, take} - {7'd0, read_issue};
       fetch_valid <= read_issue;
@@ -98,75 +111,75 @@ module agu_queue
     fetch_bank <= read_ptr[0];
   end
 
-  // write buffer
-  logic               write_clk;
-  logic [ENTRY_W-1:0] write_entry;
+  logic [1:0][ENTRY_W-1:0] write_entry;
 
-  agu_clock_gate u_gate_write (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (write_clk)
-  );
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write
+    logic gated_clk;
 
-  always_ff @(posedge write_clk) begin
-    write_entry <= request;
+    agu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take & (take_bank == 1'(bank))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      write_entry[bank] <= request;
+    end
   end
 
   // banks
-  logic [2*WORD_W-1:0] write_word;
-  logic                read0;
-  logic                read1;
-  logic                write0;
-  logic                write1;
-  logic [5:0]          addr0;
-  logic [5:0]          addr1;
-  logic [WORD_W-1:0]   rdata0_low;
-  logic [WORD_W-1:0]   rdata0_high;
-  logic [WORD_W-1:0]   rdata1_low;
-  logic [WORD_W-1:0]   rdata1_high;
+  logic [2*WORD_W-1:0] write_word0;
+  logic [2*WORD_W-1:0] write_word1;
+  logic              read0;
+  logic              read1;
+  logic [5:0]        addr0;
+  logic [5:0]        addr1;
+  logic [WORD_W-1:0] rdata0_low;
+  logic [WORD_W-1:0] rdata0_high;
+  logic [WORD_W-1:0] rdata1_low;
+  logic [WORD_W-1:0] rdata1_high;
 
-  assign write_word = {{(2*WORD_W-ENTRY_W){1'b0}}, write_entry};
+  assign write_word0 = {{(2*WORD_W-ENTRY_W){1'b0}}, write_entry[0]};
+  assign write_word1 = {{(2*WORD_W-ENTRY_W){1'b0}}, write_entry[1]};
   assign read0 = read_issue & ~read_ptr[0];
   assign read1 = read_issue & read_ptr[0];
-  assign write0 = write_go & ~write_ptr[0];
-  assign write1 = write_go & write_ptr[0];
-  assign addr0 = read0 ? read_ptr[6:1] : write_ptr[6:1];
-  assign addr1 = read1 ? read_ptr[6:1] : write_ptr[6:1];
+  assign addr0 = read0 ? read_ptr[6:1] : write_row0;
+  assign addr1 = read1 ? read_ptr[6:1] : write_row1;
 
   agu_sram_queue u_bank0_low (
     .clk   (clk),
-    .ce    (read0 | write0),
-    .we    (write0),
+    .ce    (read0 | write_go[0]),
+    .we    (write_go[0]),
     .addr  (addr0),
-    .wdata (write_word[WORD_W-1:0]),
+    .wdata (write_word0[WORD_W-1:0]),
     .rdata (rdata0_low)
   );
 
   agu_sram_queue u_bank0_high (
     .clk   (clk),
-    .ce    (read0 | write0),
-    .we    (write0),
+    .ce    (read0 | write_go[0]),
+    .we    (write_go[0]),
     .addr  (addr0),
-    .wdata (write_word[2*WORD_W-1:WORD_W]),
+    .wdata (write_word0[2*WORD_W-1:WORD_W]),
     .rdata (rdata0_high)
   );
 
   agu_sram_queue u_bank1_low (
     .clk   (clk),
-    .ce    (read1 | write1),
-    .we    (write1),
+    .ce    (read1 | write_go[1]),
+    .we    (write_go[1]),
     .addr  (addr1),
-    .wdata (write_word[WORD_W-1:0]),
+    .wdata (write_word1[WORD_W-1:0]),
     .rdata (rdata1_low)
   );
 
   agu_sram_queue u_bank1_high (
     .clk   (clk),
-    .ce    (read1 | write1),
-    .we    (write1),
+    .ce    (read1 | write_go[1]),
+    .we    (write_go[1]),
     .addr  (addr1),
-    .wdata (write_word[2*WORD_W-1:WORD_W]),
+    .wdata (write_word1[2*WORD_W-1:WORD_W]),
     .rdata (rdata1_high)
   );
 
