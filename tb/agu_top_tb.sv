@@ -20,7 +20,8 @@ module agu_top_tb;
     GEN_SCATTER,
     GEN_RANDOM,
     GEN_COALESCE,
-    GEN_EXTREME
+    GEN_EXTREME,
+    GEN_SINGLE
   } gen_kind_t;
 
   typedef enum int {
@@ -190,6 +191,12 @@ module agu_top_tb;
   longint prev_transfer_cycle;
   int clean_checks;
   int run_checks;
+  bit ready_watch;
+  int ready_checks;
+  int ready_low_edges;
+  int allocated_last;
+  int allocated_before;
+  int allocated_peak;
 
   bit s_op_ready;
   bit s_dw_ready;
@@ -398,6 +405,8 @@ module agu_top_tb;
     end
     expected_load_oor += zero_lanes;
     expected_store_oor += dropped_lanes;
+    if (ready_watch && produced.size() != 1)
+      fail($sformatf("bench: instruction %0d makes %0d requests, not one", instr_count, produced.size()));
     foreach (produced[r]) begin
       expected.push_back(produced[r]);
       expected_track.push_back('{instr: instr_count, accept: cycle, clean: clean, head: (r == 0), zero_lanes: zero_lanes,
@@ -441,6 +450,17 @@ module agu_top_tb;
       fail("dw_ready low with the write register empty");
     if (!reset_window && !op_ready && !dw_pending && idle_edges >= 3)
       fail("op_ready low with the unit idle and no descriptor write pending");
+
+    // a hold seen at this edge comes from a coalescer stop in the cycle after the edge before last
+    if (ready_watch && core_samples == 8'hff && dw_ready && !dw_pending) begin
+      ready_checks++;
+      if (!op_ready) begin
+        ready_low_edges++;
+        if (allocated_before < 128)
+          fail($sformatf("op_ready low with at most %0d requests allocated in the queue two edges earlier",
+                         allocated_before));
+      end
+    end
 
     // request port
     if (prev_rq_stalled && !reset_window) begin
@@ -509,6 +529,19 @@ module agu_top_tb;
 
     if (expected.size() != 0 && cycle - last_transfer_cycle > 4000)
       fail("no request transferred for 4000 cycles");
+
+    // queue entries allocated after each edge, write buffer included. a request
+    // reaches the write buffer no sooner than 7 edges after its instruction is
+    // accepted and is no longer allocated once read for the output register,
+    // so this count is an upper bound
+    if (rq_valid)
+      allocated_last--;
+    allocated_before = allocated_last;
+    allocated_last = expected.size();
+    for (int r = expected.size() - 1; r >= 0 && expected_track[r].accept > cycle - 7; r--)
+      allocated_last--;
+    if (ready_watch && allocated_last > allocated_peak)
+      allocated_peak = allocated_last;
   endtask
 
   always @(posedge clk) begin
@@ -950,6 +983,19 @@ module agu_top_tb;
     return ins;
   endfunction
 
+  // one line a wave on a raw entry
+  function automatic instr_t single_instr(int entry);
+    instr_t ins;
+    logic [31:0] line;
+    ins = unit_instr(entry);
+    line = 32'(rand_below(1 << 20)) << 7;
+    for (int l = 0; l < 32; l++)
+      ins.offset[32*l+:32] = line + 4 * l;
+    ins.soffset = 0;
+    ins.store = 1'b0;
+    return ins;
+  endfunction
+
   function automatic instr_t random_instr();
     instr_t ins;
     desc_t d;
@@ -1081,6 +1127,7 @@ module agu_top_tb;
       GEN_SCATTER: return scatter_instr(2 * rand_below(4));
       GEN_COALESCE: return coalesce_instr();
       GEN_EXTREME: return extreme_instr();
+      GEN_SINGLE: return single_instr(0);
       default: return random_instr();
     endcase
   endfunction
@@ -1494,6 +1541,40 @@ module agu_top_tb;
     wait_cycles(200);
     set_rq(RQ_TOGGLE, 0);
     wait_cycles(300);
+  endtask
+
+  // op_ready with single-request waves
+
+  task automatic run_ready();
+    desc_t d;
+    d = model_table[0];
+    if (d.stride != 0 || d.records != 32'hffff_ffff || d.size_code != 2'd1 || d.swizzle || d.base[6:0] != 0)
+      fail("bench: entry 0 is not a raw aligned buffer of 4-byte elements");
+    ready_watch = 1'b1;
+    set_rq(RQ_ON, 1000);
+
+    // one stall of each length
+    for (int stall = 1; stall <= 8; stall++) begin
+      start_ops(GEN_SINGLE, 1000);
+      wait_cycles(30);
+      set_rq(RQ_SCRIPT, 0);
+      rq_ready <= 1'b0;
+      wait_cycles(stall);
+      rq_ready <= 1'b1;
+      wait_cycles(30);
+      drain();
+    end
+
+    // one cycle low in four fills the queue after about 500 cycles
+    start_ops(GEN_SINGLE, 1000);
+    set_rq_pattern(3, 1);
+    wait_cycles(700);
+    drain();
+    ready_watch = 1'b0;
+    $display("op_ready low at %0d of %0d edges checked, at most %0d requests allocated", ready_low_edges,
+             ready_checks, allocated_peak);
+    if (allocated_peak < 128 || ready_low_edges == 0)
+      fail("bench: the queue never filled");
   endtask
 
   // descriptor writes
@@ -2200,6 +2281,12 @@ module agu_top_tb;
     prev_transfer_cycle = 0;
     clean_checks = 0;
     run_checks = 0;
+    ready_watch = 1'b0;
+    ready_checks = 0;
+    ready_low_edges = 0;
+    allocated_last = 0;
+    allocated_before = 0;
+    allocated_peak = 0;
     apb_cycle = 0;
     apb_samples = 8'hff;
     core_high_run = 0;
@@ -2277,9 +2364,14 @@ module agu_top_tb;
       "random": run_random();
       "coalesce": run_coalesce();
       "extremes": run_extremes();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        drain();
+        run_ready();
+      end
       "descriptor": run_descriptor();
       "bubbles": run_bubbles();
+      "ready": run_ready();
       "apb": run_apb();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
