@@ -259,11 +259,14 @@ handoff:
 # kit's Liberty, against the sign-off run's worst slacks. the tolerance
 # covers the reference register: the hand-off SDC names the one nearest the
 # mean at all three corners together, the sign-off one for each corner.
+# the top's views are then timed alone against its port budgets, each
+# corner's in a session of its own after one on the netlist that gives the
+# budgets and the input paths' slacks.
 HANDOFF_TOLERANCE_PS := 2.0
 
 handoff-check:
 	@mkdir -p $(HANDOFF_LOGS)
-	@rm -f $(HANDOFF_LOGS)/comparison.txt
+	@rm -f $(HANDOFF_LOGS)/comparison.txt $(HANDOFF_LOGS)/views_*
 	@status=0; \
 	for level in $(HANDOFF_LEVELS); do \
 	  for mode in func shift; do \
@@ -276,6 +279,20 @@ handoff-check:
 	        echo "FAIL  $$level $$mode $$corner: no figures, see $$log" >> $(HANDOFF_LOGS)/comparison.txt; status=1; \
 	      fi; \
 	    done; \
+	  done; \
+	done; \
+	for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
+	  for step in reference view; do \
+	    log=$(HANDOFF_LOGS)/views_$${step}_$$corner.log; \
+	    env STEP=$$step CORNER=$$corner HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) SIGNOFF_REPORTS=$(SIGNOFF_OUT) \
+	      TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(STA) -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_views.tcl > $$log 2>&1; \
+	    result=$$?; \
+	    if ! grep -E '^(pass|FAIL)  ' $$log >> $(HANDOFF_LOGS)/comparison.txt; then \
+	      echo "FAIL  agu_top views $$step $$corner: no figures, see $$log" >> $(HANDOFF_LOGS)/comparison.txt; status=1; \
+	    elif [ $$result -ne 0 ] && ! grep -q '^FAIL  ' $$log; then \
+	      echo "FAIL  agu_top views $$step $$corner: exit status $$result, see $$log" >> $(HANDOFF_LOGS)/comparison.txt; \
+	    fi; \
+	    if [ $$result -ne 0 ]; then status=1; fi; \
 	  done; \
 	done; \
 	cat $(HANDOFF_LOGS)/comparison.txt; \

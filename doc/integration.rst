@@ -214,6 +214,19 @@ TT       0.70 V    25 C          clock slew
 FF       0.77 V    0 C           hold
 =======  ========  ============  ========================
 
+The top's timing models are written from the routed top and its extracted
+parasitics, one corner a session, with the functional constraints, ``scan_en``
+held at 0 and the clocks propagated, so the shift paths carry no arcs. Every
+delay in them carries the on-chip variation of the constraints, 0.95 early and
+1.05 late (0.90 and 1.10 on the SRAMs), and every input, ``clk`` included, is
+timed at the slew that a ``BUFx2_ASAP7_75t_L`` gives on that input's own load.
+The chip must therefore time the ``agu_top`` cell without a derate of its own.
+An input's setup and hold arcs reproduce both sign-off checks. A
+clock-to-output arc holds one table for both checks and is written from the
+early delays, because hold binds at the output ports. Setup to an output
+therefore reads kinder than at sign-off by the derate on the launch clock, the
+register and the path, about a tenth of the arc.
+
 The kit ships the SRAM macros as layout abstracts with one typical model each.
 The SRAMs' GDS cells are empty, so the chip must merge their layouts. The
 timing at every corner uses the typical model with a derate of 10% instead of
@@ -238,6 +251,17 @@ on a difference of more than 2 ps. On R16, R14 and R13 every figure agreed
 within 0.3 ps (on R12 within 1.1 ps). The differences come from the reference register:
 the hand-off SDC names one for all three corners, the sign-off run one for
 each corner.
+
+The check then times the top's SS and FF models alone, in a wrapper that
+drives every input with a ``BUFx2_ASAP7_75t_L`` and loads every output with
+4 fF, as the port budgets assume. Each port delay of the hand-off SDC counts
+there from the arrival at its reference register on the netlist, taken late
+for a maximum and early for a minimum, as sign-off takes it. The worst setup
+and hold slack of the paths from the inputs is compared with the same paths
+timed on the hand-off netlist, and that of the paths to the outputs with the
+sign-off run's own figures for output paths, which the netlist must match as
+well. A difference of more than 2 ps fails. Setup to the outputs cannot pass,
+for the reason given above.
 
 Open items
 ----------
