@@ -343,3 +343,31 @@ timing budgets, clocks and resets) were reviewed in the same way.
        R20: registers 505.6 to 571.9 ps, none over 40 ps from the mean,
        SRAMs 488.4 to 508.9 ps; the clock-tree check 84.2 ps at SS.
      - the clock stage's report; the clock-tree check
+   * - CR-16
+     - The request queue's one-entry write buffer could not take the
+       coalescer's next request in a cycle in which its write waited for a
+       read in the same bank. At one read and one write a cycle the two
+       pointers alternate banks together, so after an odd-length
+       ``rq_ready`` stall every cycle brought the conflict, the skid buffer
+       took a second wave and the hold rose: single-request streams were
+       throttled to the output rate with about 11 requests in the unit.
+     - high
+     - A write buffer of one entry a bank (specification, Request queue).
+       The buffer fills only after a read in the older entry's bank, so the
+       coalescer stops only with all 128 entries allocated.
+     - ``backpressure``: single-request waves with one ``rq_ready`` stall of
+       each length from 1 to 8 cycles and with ``rq_ready`` low one cycle in
+       four, ``op_ready`` checked against the allocated count at every edge
+   * - CR-17
+     - The top's timing views were written without the constraints' derate
+       (``write_timing_model`` sets it aside), with every input and ``clk``
+       at 0 ps of slew and ``scan_en`` free, so the chip would read port
+       timing kinder than sign-off, hold at the output-port registers
+       included, and see shift arcs at 1 GHz. No check read the views.
+     - high
+     - The views are written as the tile's: derated delays through a re-read
+       SDF, the driver's slew at every input, ``scan_en`` at 0, output arcs
+       from the early delays. ``make handoff-check`` times them against the
+       port budgets. One table serves both checks on a clock-to-output arc,
+       so setup to the outputs reads kind (integration notes, Open items).
+     - ``make handoff-check``
