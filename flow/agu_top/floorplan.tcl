@@ -73,22 +73,21 @@ set macro_bottom [snap_up [expr {$tile_bottom + $tile_height + $bus_channel}] $b
 set core_top [snap_up [expr {$macro_bottom + $queue_height}] $row_height]
 set core_height [expr {$core_top - $margin_y}]
 
-# width from the utilization of the top
-# The synthesized cells were planned to grow by about 45% until routing: port
-# buffers and repair 9%, taps 7%, scan flops 17%, hold buffers at the SRAM
-# inputs 7% and the clock tree 3%. They grew by 68% in run record R09, most of
-# it in hold buffers at the operand inputs, so the width allows for 70%.
+# width: the outline fixed at RTL freeze, which was sized for 52% utilization
+# with the top's cells grown by 70% until routing (specification, Sizes and
+# margins). The width is not derived again from the netlist, or a change of
+# the RTL would move the outline.
+set die_width 652.320
+set core_width [expr {$die_width - 2 * $margin_x}]
 set utilization 0.52
 set growth 0.70
 set core_area [expr {($cell_area * (1.0 + $growth) + $sram_area + $tile_area) / $utilization}]
 
-# The tile row is centred with channels of tile_channel between the tiles, and
-# the width that utilization asks beyond it is left at both ends.
+# The tile row is centred with channels of tile_channel between the tiles.
 set tile_pitch [snap_up [expr {$tile_width + $tile_channel}] $block_grid_x]
 set row_width [expr {$tile_count * $tile_width + ($tile_count - 1) * ($tile_pitch - $tile_width)}]
-set core_width [snap_up [expr {max($core_area / $core_height, $row_width)}] [expr {2 * $block_grid_x}]]
+if {$core_width < $row_width} { error "the tile row ($row_width um) is wider than the core ($core_width um)" }
 
-set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_top + $margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -98,7 +97,7 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 set report [open [file join $reports_dir floorplan.txt] w]
 puts $report [format "cells %.1f um2 synthesized, SRAM macros %.1f um2, tiles %.1f um2" $cell_area $sram_area $tile_area]
 puts $report [format "tile %.3f x %.3f um" $tile_width $tile_height]
-puts $report [format "core %.3f x %.3f um, %.1f um2 needed at %.0f%%" $core_width $core_height $core_area [expr {100 * $utilization}]]
+puts $report [format "core %.3f x %.3f um, %.1f um2 needed at %.0f%% with %.0f%% growth" $core_width $core_height $core_area [expr {100 * $utilization}] [expr {100 * $growth}]]
 puts $report [format "die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "south strip %.2f um, tile row at %.2f um, bus channel %.2f um, macro row at %.2f um" [expr {$tile_bottom - $margin_y}] $tile_bottom [expr {$macro_bottom - $tile_bottom - $tile_height}] $macro_bottom]
 puts $report [format "channel between tiles %.3f um, %.3f um at each end of the row" [expr {$tile_pitch - $tile_width}] [expr {($core_width - $row_width) / 2}]]
