@@ -369,5 +369,7 @@ timing budgets, clocks and resets) were reviewed in the same way.
        SDF, the driver's slew at every input, ``scan_en`` at 0, output arcs
        from the early delays. ``make handoff-check`` times them against the
        port budgets. One table serves both checks on a clock-to-output arc,
-       so setup to the outputs reads kind (integration notes, Open items).
+       so setup to the outputs reads kind. On R21 every family still
+       differs from sign-off, output hold by 22.0 ps at SS (integration
+       notes, Open items).
      - ``make handoff-check``

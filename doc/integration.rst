@@ -261,7 +261,8 @@ and hold slack of the paths from the inputs is compared with the same paths
 timed on the hand-off netlist, and that of the paths to the outputs with the
 sign-off run's own figures for output paths, which the netlist must match as
 well. A difference of more than 2 ps fails. Setup to the outputs cannot pass,
-for the reason given above.
+for the reason given above, and on R21 the other families did not pass
+either (Open items).
 
 Open items
 ----------
@@ -298,3 +299,27 @@ Setup (+5.1 ps at SS), hold (+8.5 ps at SS, +2.4 ps at FF), signal slew
 pass in the top's sign-off run. The views describe a database that passes
 the sign-off command at both levels; a chip team should keep the 2.8 ps of
 hold at SS from ``u_tile4``'s outputs in mind until flat timing passes.
+
+The RTL has changed since R20 in the request queue (design review CR-16).
+Its first layout, R21, passes every check of the sign-off command at both
+levels but the top's die area (93,364 um2 against 92,995, because the
+floorplan widened the outline by 2.592 um) and passes every own check. The
+floorplan now keeps the outline, and no layout of the current RTL is signed
+off yet.
+
+The top's views of R21 differ from sign-off. At SS the view is kinder by
+12.1 ps on input setup, 3.0 ps on input hold, 78.0 ps on output setup and
+22.0 ps on output hold; at FF by 13.1, -9.6, 44.8 and 8.1 ps. Until they
+match within 2 ps, hold at the top's outputs should not be judged on these
+views alone: time it on the hand-off netlist and SPEF, or keep 22 ps of
+margin at SS and 8.1 ps at FF.
+
+The tile's views, which the top's flow and sign-off read, are written
+without three corrections that the top's view stage makes: the
+clock-to-output SDF is written with the 4 fF port load, which the table then
+adds again, the SDF's timing checks are read back with their late value for
+hold as well, and the output tables are neither moved onto the net's load
+nor derated. Each makes hold from the tiles' outputs read kinder on the
+views. This was found by reading the script and is not measured; the
+flat-timing check, which reads the tile's netlist, passes on R21 (hold
++14.3 ps at SS, +5.0 ps at FF).

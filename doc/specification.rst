@@ -514,7 +514,11 @@ is sized for 52% utilization counting the top's cells with 70% growth, the
 six macros (6,947 um2) and the eight tiles (34,147 um2), which needs
 92,057 um2. With the height set by the die margin (two rows at each edge),
 the south strip (8.10 um), the tile row (57.78 um), the bus channel and the
-queue macros (46.8 um), the die is 652.320 x 142.560 um, 4.6:1.
+queue macros (46.8 um), the die is 652.320 x 142.560 um, 4.6:1. This
+outline was fixed at RTL freeze, and the floorplan keeps it, so a later
+change of the RTL moves the utilization instead. With the queue's second
+write-buffer entry the routed cells of R21 (6,737 um2), the macros and the
+tiles would fill about 52.1% of this core.
 
 The south strip holds the 2,080 operand registers with their inverters and
 port buffers (about 1,100 um2), the hold buffers at the operand inputs and the

@@ -9,52 +9,59 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top routed](runs/img/r20_top_final.png)
+![agu_top routed](runs/img/r21_top_final.png)
 
-The figures below come from run record R20, made with `make` in a fresh
-clone of commit b2b8a8e from the clock stage on, with R18's build folder
-copied in for the stages up to routing (R18 built them from a clean clone;
-no input of theirs has changed since, and `make` redid none of them). The
-tile `agu_tile` gives `SIGNOFF PASS` (26 passed) and the top `agu_top`
-gives `SIGNOFF PASS` (28 passed, its figures written to `runs/signoff.csv`), at 1.0 GHz, routed with no routing, DRC or LVS violation,
-within its IR budget, with +6.6 ps of setup at SS and +5.2 ps of hold
-(worst corner). All thirteen of the project's own checks pass on the same build, flat
-timing of both levels (setup +6.6 ps and hold +6.0 ps at SS, hold +4.9 ps
-at FF) and the clock tree across the hierarchy (84.2 ps of skew at SS
-against 100) among them.
+The figures below come from run record R21, the first layout of the current
+RTL, whose request queue has a write buffer of one entry a bank (design
+review CR-16). Both levels were built with `make` in a fresh clone on an
+empty build folder, in parts rather than one `make signoff`: the tile to
+its views, then the top to its views beside the tile's sign-off run, then
+the top's sign-off run with `--record` beside the own checks. The tile
+`agu_tile` gives `SIGNOFF PASS` (27 passed, its record compared and equal to
+R20's). The top `agu_top` gives `SIGNOFF FAIL` on one check alone, goals:
+the die is 93,364 um2 against the 92,995 of the outline fixed at RTL freeze,
+because the floorplan still derived the die's width from the synthesized
+area and the new buffer entry widened it by 2.592 um. Every other check of
+the top passes: routed with no routing, DRC or LVS violation, within its IR
+budget, with +5.1 ps of setup at SS and +5.0 ps of hold at FF. Flat timing
+of both levels and the other own checks pass on the same build.
 
-R20 is the first build whose clock stage feeds late register subtrees from
-earlier taps, a clock gate's own output included, and rounds the SRAMs'
-delay to their aim (design review CR-14, CR-15); R18, built wholly from a
-clean clone, had failed the clock-tree check at 130.1 ps. `signoff/pending` holds no row. R20 is not one `make signoff` from a
-clean checkout: its stages up to routing are R18's.
-Release 1.2 is still R16's build; R20 is not released and not handed off.
-`runs/signoff.csv` holds R20's figures, written by its sign-off runs with
-`--record`.
+The floorplan now keeps the fixed outline (commit 1fc0eaf). A build of it
+(R22) has been started and is not finished, so the design is not signed off
+at its current RTL. At R21's cell area the fixed outline gives about 52.1%
+utilization against the top's 52%. The top's timing views are written as
+the tile's (design review CR-17), and `make handoff-check` times them
+against the port budgets; on R21 they differ from sign-off by up to 78.0 ps
+(setup to the outputs) and 22.0 ps (hold to the outputs at SS). Both misses
+stand in `signoff/pending`. Release 1.2 is still R16's build; R20, the last
+build that passed the sign-off command at both levels, is of the RTL before
+the queue's change. `runs/signoff.csv` holds R20's figures.
 
-The RTL is frozen. The outlines are the tile's 73.872 x 57.780 um and the
-top's 652.320 x 142.560 um, derived in the specification (Sizes and margins).
+The RTL is frozen at commit 29a3877. The outlines are the tile's 73.872 x
+57.780 um and the top's 652.320 x 142.560 um, derived in the specification
+(Sizes and margins).
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +6.6 ps on the tile's views, +6.6 ps flat; routed and extracted | R16 (tile), R20 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.2 ps, the worst over the corners, on the tile's views; flat: +6.0 ps at SS, +4.9 ps at FF | R16 (tile), R20 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +5.1 ps on the tile's views, +5.1 ps flat; routed and extracted | R16 and R21 (tile), R21 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.0 ps at FF, the worst over the corners, on the tile's views; flat: +14.3 ps at SS, +5.0 ps at FF | R16 and R21 (tile), R21 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.1 ps spread, routed | R16 |
-| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.9% routed | R06, R20 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.9% routed, on R21's die of 654.912 um (about 52.1% on the fixed outline) | R06, R21 |
 | channels between tiles | at most 10 um | 6.05 um, kept free of cells | R11 |
-| SLVT share | at most 35% a level | tile 10.7%, top 3.5%, routed | R16 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.18% worst rail | R06, R20 |
-| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R16 |
-| routing, DRC and LVS | no violation | both levels clean | R16 |
-| signal slew | 320 ps | top: 306.3 ps at SS | R20 |
-| top clock port skew and clock slew | 50 ps, 60 ps at TT | 35.1 ps (at SS); 43.2 ps at TT | R20 |
-| clock skew across the hierarchy (own check) | 100 ps at SS | 84.2 ps at SS, 82.1 ps at TT | R20 |
-| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 24,760 (synthesis) | R01, R13 |
+| SLVT share | at most 35% a level | tile 10.7%, top 3.5%, routed | R16, R21 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.18% worst rail | R06, R21 |
+| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R21 |
+| routing, DRC and LVS | no violation | both levels clean | R21 |
+| signal slew | 320 ps | top: 289.9 ps at SS | R21 |
+| top clock port skew and clock slew | 50 ps, 60 ps at TT | 27.5 ps (at SS); 41.3 ps at TT | R21 |
+| clock skew across the hierarchy (own check) | 100 ps at SS | 97.0 ps at SS, 95.8 ps at TT | R21 |
+| die area | at most 92,995 um2 (652.320 x 142.560 um) | top: 93,364 um2, fails | R21 |
+| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 25,491 (synthesis) | R01, R21 |
 
 The figures come from the run records in `runs/`; the benches' figures come
 from `signoff run --only lock,design,bench` on each level.
@@ -157,7 +164,12 @@ hand-off netlist, SPEF and SDC of each level in a fresh `sta` session with
 only the kit's Liberty (the sequential cells from the hand-off's copy, whose
 clock gates stay clocked in the shift mode), the SRAM models and the tile's
 views, and fails where its worst setup or hold slack differs from the
-sign-off run's by more than 2 ps. The Lupine-AGU integration notes describe the views for the chip team.
+sign-off run's by more than 2 ps. It then times the top's SS and FF views
+alone in a wrapper against the port budgets and compares them with the
+netlist's port paths and the sign-off run's output figures, again within
+2 ps. Setup to the outputs cannot meet that, because a clock-to-output arc
+holds one table, written for hold (an open item in `signoff/pending`). The
+Lupine-AGU integration notes describe the views for the chip team.
 
 Other targets: `make place-tile`, `make views-placed-tile`, `make final-tile gds-tile views-tile`,
 `make gplace-top`, `make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
