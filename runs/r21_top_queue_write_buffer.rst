@@ -170,9 +170,19 @@ Output setup is the expected miss of a clock-to-output table written from
 the early delays. The rest did not show on the globally placed top with
 ideal clocks, where every other family came within 0.2 ps. On the routed
 top the wrapper's ``BUFx2_ASAP7_75t_L`` drives the view's lumped ``clk``
-pin in 66.7 to 73.7 ps, where an ECO session on this layout read 77.2 to
-89.2 ps on the real net; the rest of the difference lies in the views'
-own arcs and was not traced.
+pin in 66.7 ps (early), where the hand-off netlist reads 77.1 ps into the
+port's 25.7 fF net (169 ps of slew). The view's arc from ``clk`` to
+``scan_out[0]`` reads 568.5 ps at 4 fF (563.0 ps at the table's smallest
+load), where the netlist's path from the ``clk`` pin through
+``u_operand.gen_slice[0].slice_index[0]`` and its output buffer reads
+536.8 ps, so the view is 31.7 ps late in its own arc. That arc is close to
+the netlist's path without its 0.95 early derate (536.8 / 0.95 = 565.0 ps),
+which suggests that the derated SDF delays did not reach the written model
+on the routed top. A session of the view stage stopped before writing
+(outputs pass, SDF read back) reported that path at 531.4 ps, its
+downstream stages 0.95 times the netlist's, so the session's own timing
+carried the SDF's derate and the constraints' once more. Not confirmed
+further in this run.
 
 Outcome
 -------
