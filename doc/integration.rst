@@ -304,8 +304,8 @@ The RTL has changed since R20 in the request queue (design review CR-16).
 Its first layout, R21, passes every check of the sign-off command at both
 levels but the top's die area (93,364 um2 against 92,995, because the
 floorplan widened the outline by 2.592 um) and passes every own check. The
-floorplan now keeps the outline, and no layout of the current RTL is signed
-off yet.
+floorplan now keeps the outline. Its first build stopped in global routing
+at placement, and no layout of the current RTL is signed off yet.
 
 The top's views of R21 differ from sign-off. At SS the view is kinder by
 12.1 ps on input setup, 3.0 ps on input hold, 78.0 ps on output setup and

@@ -190,8 +190,16 @@ Outcome
 R21 holds 212 um2 more cells than R20 and passes every timing,
 electrical and layout check, and the own checks, but the floorplan moved
 the outline. Commit 1fc0eaf keeps the outline fixed; its build (R22) was
-started from this run's tile and synthesis and has not finished. On the
-fixed outline R22 must also meet the 52% utilization with about 75 um2
+started from this run's tile and synthesis (no input of either changed)
+and stopped in the place stage's global routing, in its ninth congestion
+iteration::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (641, 151) usage=65535 limit=3400
+
+The usage stands at the counter's limit, in a gcell of the bus channel near
+the die's centre; R21's placement of the same netlist on the 2.592 um wider
+core routed there with no overflow. It was not diagnosed. On the fixed
+outline the top must also meet the 52% utilization with about 75 um2
 less than R21 holds, which R21's 7,683 hold buffers with over 40 ps of
 hold slack after routing (R20: 5,527) suggest looking at first. The views'
 differences stand in ``signoff/pending``.

@@ -26,9 +26,11 @@ the top passes: routed with no routing, DRC or LVS violation, within its IR
 budget, with +5.1 ps of setup at SS and +5.0 ps of hold at FF. Flat timing
 of both levels and the other own checks pass on the same build.
 
-The floorplan now keeps the fixed outline (commit 1fc0eaf). A build of it
-(R22) has been started and is not finished, so the design is not signed off
-at its current RTL. At R21's cell area the fixed outline gives about 52.1%
+The floorplan now keeps the fixed outline (commit 1fc0eaf). Its first
+build (R22, from R21's tile and synthesis) stopped in the place stage's
+global routing with GRT-0229 (a vertical edge's usage at 65,535 in the bus
+channel), which is not diagnosed, so the design is not signed off at its
+current RTL. At R21's cell area the fixed outline gives about 52.1%
 utilization against the top's 52%. The top's timing views are written as
 the tile's (design review CR-17), and `make handoff-check` times them
 against the port budgets; on R21 they differ from sign-off by up to 78.0 ps
