@@ -153,7 +153,9 @@ minutes, the ECO 54, the route fix 40, on eight threads). In R16 a copy of
 R14's build was made again from the clock-tree stage on (the tree stage 7
 minutes, routing 50, the clock stage 74, the ECO 69, the route fix 12, the
 swap stage 4, on eight threads), and the top's sign-off run took 28
-minutes.
+minutes. In R21, on an empty build folder, the tile took 20 minutes to its
+views and the top 3 hours 32 minutes on eight threads (routing 64 minutes,
+the clock stage 73, the ECO 43), and the top's sign-off run 24 minutes.
 
     make handoff handoff-check
 
