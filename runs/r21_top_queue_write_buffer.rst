@@ -198,8 +198,14 @@ iteration::
 
 The usage stands at the counter's limit, in a gcell of the bus channel near
 the die's centre; R21's placement of the same netlist on the 2.592 um wider
-core routed there with no overflow. It was not diagnosed. On the fixed
-outline the top must also meet the 52% utilization with about 75 um2
+core routed there with no overflow. The same global routing, rerun
+separately on R22's placement with five congestion iterations, ended with
+an overflow of 121, most of it on horizontal edges between x = 309 and
+332 um and y = 71 and 94 um, the bus channel and the gap between the
+centre macros, where the queue's read data, the descriptor macros' data
+and the skid buffer's clock and data nets cross. The cause of the
+counter's overflow itself was not traced. On the fixed outline the top must
+also meet the 52% utilization with about 75 um2
 less than R21 holds, which R21's 7,683 hold buffers with over 40 ps of
 hold slack after routing (R20: 5,527) suggest looking at first. The views'
 differences stand in ``signoff/pending``.
