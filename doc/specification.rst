@@ -166,9 +166,8 @@ flight and the request being taken, so one request leaves every cycle while
 ``rq_ready`` is high.
 
 The write buffer holds one entry for each bank, since consecutive entries lie
-in different banks. Entries are written to the macros in order. Where a read
-and the older waiting entry fall in the same bank, the read goes first and
-the entry waits. In a cycle without a read, both waiting entries are written.
+in different banks. Where a read and the older waiting entry fall in the
+same bank, the read goes first and the entry waits. In a cycle without a read, both waiting entries are written.
 The buffer can fill only in the cycle after a read in the older entry's bank,
 and any read in the next cycle is in the other bank, so the older entry then
 leaves and the buffer takes a request in every cycle. The coalescer stops only
