@@ -66,9 +66,11 @@ set_case_analysis 0 [get_ports scan_en]
 # sets how tightly they gather at the pins they serve. At 0.55 they filled
 # the bus channel to 70% and the gaps between the macros at the centre, and
 # global routing overflowed there after the clock tree (run record R09). At
-# 0.45, with the routability mode, the channel routed with 56 left after five
-# rip-up rounds where a run at 0.55 on the same floorplan left 157.
-global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1
+# 0.45 the channel filled to the target from x = 256 to 384 um, and on the
+# fixed outline global routing needed more than eight rip-up rounds there and
+# stopped in the ninth on a corrupt edge count (GRT-0229, run record R22). At
+# 0.40 it routed without overflow in eight.
+global_placement -timing_driven -routability_driven -density 0.40 -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_worst_slack -max
