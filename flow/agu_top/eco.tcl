@@ -37,9 +37,9 @@ proc slacks {} {
 # again, chains of HB4xp67, about 70 to 120 ps each at SS, stood on failing
 # setup paths with over 100 ps of hold slack (run record R10). Each hold
 # buffer with more than 40 ps of hold slack at its output, the largest first,
-# is taken out; where a pin that it fed then has less than 10 ps of hold
-# slack, it goes back, in its place and orientation. A buffer whose driver
-# lies more than 20 um from the buffer's loads stays: taken out, it left an
+# is taken out; where a pin that it fed then has less hold slack than the
+# ECO's margin, it goes back, in its place and orientation. A buffer whose
+# driver lies more than 20 um from its loads stays: taken out, it left an
 # HB4xp67 driving 34 fF of new wire with 807 ps of slew (a first trial). New
 # connections have no extracted wire, which reads hold on the short side.
 proc remove_buffer {inst} {
@@ -88,9 +88,8 @@ proc reach_after_removal {inst} {
 }
 
 proc trim_hold_buffers {report} {
-    global block
+    global block hold_margin
     set slack_above 40.0
-    set slack_kept 10.0
     set reach_kept 20.0
     set candidates {}
     foreach cell [get_cells -filter "ref_name =~ HB*"] {
@@ -121,7 +120,7 @@ proc trim_hold_buffers {report} {
             set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             set worst [expr {min($worst, [get_property $pin slack_min])}]
         }
-        if {$worst < $slack_kept} {
+        if {$worst < $hold_margin} {
             restore_buffer $name $master $orient $location $input $output_name $loads
             incr kept
         } else {
