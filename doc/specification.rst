@@ -568,8 +568,9 @@ through the tiles below M7 (R09). The channel is therefore half as tall again,
 28.08 um, or 28.62 um on the placement grid, and the gaps at the centre of the
 macro row are half as wide again (12.96 um between the descriptor macros and
 15.12 um between them and the inner queue macros). Placement spreads the
-top's cells at a density of 0.45 with the routability mode, where 0.55 had
-filled the channel to 70%.
+top's cells at a density of 0.40 with the routability mode. At 0.55 they
+filled the channel to 70%, and at 0.45 they filled it to the target across
+the centre, where global routing needed more than eight rip-up rounds (R22).
 
 Timing budgets
 ~~~~~~~~~~~~~~
