@@ -188,7 +188,8 @@ HANDOFF_CORNERS := $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
 HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),\
 	$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds $(BUILD)/$(level)/6_final.v $(BUILD)/$(level)/views/$(level).lef \
 	$(SIGNOFF_OUT)/$(level)/layout/final.odb \
-	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef))
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib $(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/agu_top_$(corner)_late.lib)
 
 # report $(1) from command $(3). a figure that misses its target, the FAIL
 # line $(2), is handed over with that line first. any other failure, such as
@@ -236,6 +237,7 @@ handoff:
 	    cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	  done; \
 	done
+	set -e; for corner in $(HANDOFF_CORNERS); do cp $(TOP)/views/agu_top_$${corner}_late.lib $(HANDOFF)/agu_top/; done
 
 # self-contained constraints, one file a mode
 	@set -e; for level in $(HANDOFF_LEVELS); do \

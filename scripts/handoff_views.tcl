@@ -158,7 +158,8 @@ source [require $reference_file]
 # the view, driven and loaded as the budgets assume, in a wrapper of its own
 read_liberty [require [lindex [glob -nocomplain [file join $kit_lib_dir asap7sc7p5t_INVBUF_LVT_${corner}_nldm_220122.lib*]] 0]]
 set view [require [file join $handoff agu_top_$corner.lib]]
-read_liberty $view
+read_liberty -min $view
+read_liberty -max [require [file join $handoff agu_top_${corner}_late.lib]]
 set cell [sta::find_liberty_cell agu_top]
 if {$cell eq "NULL"} { error "$view holds no cell agu_top" }
 set declarations {}

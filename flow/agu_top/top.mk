@@ -127,8 +127,9 @@ $(TOP)/6_final.gds: $(TOP)/gds.sha
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 || { tail -n 30 $(TOP)/logs/gds.log; exit 1; }; \
 	echo "runtime agu_top/gds $$(( $$(date +%s) - start )) s" | tee $(TOP)/logs/gds.time
 
-# views for integration, one openroad session a corner
-TOP_VIEWS := $(TOP)/views/agu_top.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TOP)/views/agu_top_$(corner).lib)
+# views for integration, one openroad session a corner, each writing the
+# corner's hold view and its setup view
+TOP_VIEWS := $(TOP)/views/agu_top.lef $(foreach corner,$(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER),$(TOP)/views/agu_top_$(corner).lib $(TOP)/views/agu_top_$(corner)_late.lib)
 
 $(TOP)/views/views.sha: $(TOP)/6_final.odb FORCE
 	$(call content_stamp,$@,$(TOP)/6_final.odb flow/agu_top/abstract.tcl flow/agu_top/model.tcl flow/common/flow.tcl $(TOP_SDC) $(TILE_VIEWS))
@@ -139,6 +140,9 @@ $(TOP)/views/agu_top.lef: $(TOP)/views/views.sha
 $(TOP)/views/agu_top_%.lib: $(TOP)/views/views.sha
 	$(call openroad_stage,agu_top,model,VIEW_CORNER=$* TILE_VIEW_DIR=$(TILE)/views)
 	@mv $(TOP)/logs/model.log $(TOP)/logs/model_$*.log
+
+$(TOP)/views/agu_top_%_late.lib: $(TOP)/views/agu_top_%.lib
+	@test -f $@ || { echo "$@ not written with $<"; exit 1; }
 
 # layout pictures of the placed and the routed top
 place-top: $(TOP)/place.png
