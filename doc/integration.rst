@@ -197,6 +197,7 @@ file                           content
 ``LEVEL.gds``                  layout; the top's holds the tile's layout and empty SRAM cells
 ``LEVEL.lef``                  abstract with the occupied layers blocked
 ``LEVEL_SS.lib`` and so on     timing model for each corner, with the clock's insertion delay
+``agu_top_SS_late.lib`` ...    the top's setup model for each corner, see below
 ``LEVEL.v``                    netlist of the final database
 ``LEVEL_SS.spef`` and so on    parasitics of the sign-off run's extraction
 ``LEVEL_func.sdc``,            constraints of each mode, with propagated clocks and every
@@ -220,12 +221,17 @@ held at 0 and the clocks propagated, so the shift paths carry no arcs. Every
 delay in them carries the on-chip variation of the constraints, 0.95 early and
 1.05 late (0.90 and 1.10 on the SRAMs), and every input, ``clk`` included, is
 timed at the slew that a ``BUFx2_ASAP7_75t_L`` gives on that input's own load.
-The chip must therefore time the ``agu_top`` cell without a derate of its own.
-An input's setup and hold arcs reproduce both sign-off checks. A
-clock-to-output arc holds one table for both checks and is written from the
-early delays, because hold binds at the output ports. Setup to an output
-therefore reads kinder than at sign-off by the derate on the launch clock, the
-register and the path, about a tenth of the arc.
+The chip must therefore time the ``agu_top`` cell without a derate of its own,
+and drive ``clk`` and each input as the budgets assume, since the driver's
+delay into the pin's lumped load is left to the chip's timer. An input's
+setup and hold arcs reproduce both sign-off checks. A clock-to-output arc
+holds one table, so the top has two models a corner. ``agu_top_SS.lib``
+takes its output arcs from the early delays and serves hold, and
+``agu_top_SS_late.lib`` takes them from the late delays and serves setup.
+Their input arcs are equal. The chip reads them as its minimum and maximum
+libraries (in OpenSTA ``read_liberty -min`` and ``-max``). Either one alone
+reads one of the output checks kinder than sign-off, by up to 99 ps of
+setup at SS with the hold model (R21).
 
 The kit ships the SRAM macros as layout abstracts with one typical model each.
 The SRAMs' GDS cells are empty, so the chip must merge their layouts. The
@@ -260,9 +266,8 @@ for a maximum and early for a minimum, as sign-off takes it. The worst setup
 and hold slack of the paths from the inputs is compared with the same paths
 timed on the hand-off netlist, and that of the paths to the outputs with the
 sign-off run's own figures for output paths, which the netlist must match as
-well. A difference of more than 2 ps fails. Setup to the outputs cannot pass,
-for the reason given above, and on R21 the other families did not pass
-either (Open items).
+well. The pair of models is read as the chip would read it. A difference of
+more than 2 ps fails. On R21 every family agreed within 0.8 ps at SS and FF.
 
 Open items
 ----------
