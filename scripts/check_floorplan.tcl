@@ -96,14 +96,14 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 if {$level eq "agu_tile"} {
     set utilization [expr {100 * $cell_area / $core_area}]
-    check [expr {$utilization <= 60.0}] [format "utilization %.1f%% of the core, at most 60%%" $utilization]
+    check [expr {$utilization <= 60.0}] [format "utilization %.2f%% of the core, at most 60%%" $utilization]
     set row [expr {$tile_count * $width + ($tile_count - 1) * $tile_channel}]
     set strip_height [expr {$height + $south_strip + $north_band}]
     set ratio [expr {$row / $strip_height}]
     check [expr {abs($ratio - $strip_ratio) <= 0.25}] [format "a row of %d tiles of %.2f x %.2f um makes a %.2f:1 strip" $tile_count $width $height $ratio]
 } else {
     set utilization [expr {100 * ($cell_area + $block_area) / $core_area}]
-    check [expr {$utilization <= 52.0}] [format "utilization %.1f%% of the core with macros and tiles, at most 52%%" $utilization]
+    check [expr {$utilization <= 52.0}] [format "utilization %.2f%% of the core with macros and tiles, at most 52%%" $utilization]
     check [expr {abs($width / $height - $strip_ratio) <= 0.5}] [format "die %.2f x %.2f um, %.2f:1" $width $height [expr {$width / $height}]]
 }
 
