@@ -365,11 +365,12 @@ timing budgets, clocks and resets) were reviewed in the same way.
        timing kinder than sign-off, hold at the output-port registers
        included, and see shift arcs at 1 GHz. No check read the views.
      - high
-     - The views are written as the tile's: derated delays through a re-read
-       SDF, the driver's slew at every input, ``scan_en`` at 0, output arcs
-       from the early delays. ``make handoff-check`` times them against the
-       port budgets. One table serves both checks on a clock-to-output arc,
-       so setup to the outputs reads kind. On R21 every family still
-       differs from sign-off, output hold by 22.0 ps at SS (integration
-       notes, Open items).
+     - The views carry derated delays through a re-read SDF written with
+       each input still driven on its routed net, the driver's slew at
+       every input, ``scan_en`` at 0 and the outputs' SDF without the port
+       load. Each corner has a hold view (output arcs from the early
+       delays) and a setup view (from the late delays), read as the chip's
+       minimum and maximum libraries. ``make handoff-check`` times the pair
+       against the port budgets. On R23 every family matches sign-off
+       within 1.4 ps at SS and FF.
      - ``make handoff-check``

@@ -253,7 +253,7 @@ netlist, SPEF and SDC in a fresh ``sta`` session, with only the kit's Liberty
 (the sequential part from ``liberty/``), the SRAM models and the tile's
 hand-off views. It compares the worst setup slack at SS and the worst hold
 slack at SS and FF, in both modes, with the sign-off run's figures, and fails
-on a difference of more than 2 ps. On R16, R14 and R13 every figure agreed
+on a difference of more than 2 ps. On R23, R16, R14 and R13 every figure agreed
 within 0.3 ps (on R12 within 1.1 ps). The differences come from the reference register:
 the hand-off SDC names one for all three corners, the sign-off run one for
 each corner.
@@ -267,64 +267,41 @@ and hold slack of the paths from the inputs is compared with the same paths
 timed on the hand-off netlist, and that of the paths to the outputs with the
 sign-off run's own figures for output paths, which the netlist must match as
 well. The pair of models is read as the chip would read it. A difference of
-more than 2 ps fails. On R21 every family agreed within 0.8 ps at SS and FF.
+more than 2 ps fails. On R23 every family agreed within 1.4 ps at SS and FF.
 
 Open items
 ----------
 
 The pending list in ``signoff/`` names every check that has not passed, with
-its current figure. On the delivered build (R16) two of the project's own
-checks fail:
+its current figure.
 
-- flat timing of both levels: hold at SS misses by 2.8 ps from ``u_tile4``'s
-  lane outputs into the top's collect registers, where the top's sign-off on
-  the tile's views passes; setup (+4.3 ps at SS) and hold at FF (+2.4 ps)
-  pass (R16)
-- the clock tree's skew across the hierarchy is 106.3 ps at SS against
-  100 ps, from ``u_tile4``'s registers to the top's latest (R16)
+The delivered build is still release 1.2 (R16), of the RTL before the
+request queue's write buffer took one entry a bank (design review CR-16).
+On it two own checks fail: flat hold at SS misses by 2.8 ps from
+``u_tile4``'s lane outputs into the top's collect registers, and the clock
+tree's skew across the hierarchy is 106.3 ps at SS against 100 ps. Its top
+views were written without the derate and the port slews and with
+``scan_en`` free (design review CR-17), so hold at the top's outputs should
+be timed on its hand-off netlist and SPEF rather than on those views.
 
-A later build from R16's routing (R17) brought the clock tree to 92.1 ps
-but failed the sign-off command on slew and port skew, and read flat hold at
-SS -12.8 ps from ``u_tile2``'s outputs. It showed that the tile's SS view,
-written for setup, reads hold from the tiles' outputs up to 68 ps kinder
-than flat timing. A chip team timing the top on the delivered tile views
-should therefore check hold from the tiles' outputs at SS flat, or with
-views written for hold. The views are now written so. R18, built from a
-clean clone on those views, passes flat timing at every corner (hold at SS
-+6.6 ps, from the tiles' outputs +38.6 ps and up) and every check of the
-sign-off command, but reads 130.1 ps of clock skew across the hierarchy
-(design review CR-14); it is not yet a delivered build. R20, built from
-R18's routing with the clock stage of design review CR-15, passes every
-check of the sign-off command at both levels and every own check: flat
-setup +6.6 ps and hold +6.0 ps at SS, hold +4.9 ps at FF, 84.2 ps of clock
-skew across the hierarchy at SS. It has not been released or handed off.
+R23 is the layout of the current RTL on the fixed outline. It passes every
+check of the sign-off command but the top's port skew, flat timing passes
+(setup +0.0 ps and hold +9.0 ps at SS, hold +5.0 ps at FF), and its views
+match sign-off within 1.4 ps. Open on R23:
 
-Setup (+5.1 ps at SS), hold (+8.5 ps at SS, +2.4 ps at FF), signal slew
-(307.8 ps at SS), clock slew (43.5 ps at TT) and port skew (41.3 ps at SS)
-pass in the top's sign-off run. The views describe a database that passes
-the sign-off command at both levels; a chip team should keep the 2.8 ps of
-hold at SS from ``u_tile4``'s outputs in mind until flat timing passes.
-
-The RTL has changed since R20 in the request queue (design review CR-16).
-Its first layout, R21, passes every check of the sign-off command at both
-levels but the top's die area (93,364 um2 against 92,995, because the
-floorplan widened the outline by 2.592 um) and passes every own check. The
-floorplan now keeps the outline. Its first build stopped in global routing
-at placement, and no layout of the current RTL is signed off yet.
-
-The top's views of R21 differ from sign-off. At SS the view is kinder by
-12.1 ps on input setup, 3.0 ps on input hold, 78.0 ps on output setup and
-22.0 ps on output hold; at FF by 13.1, -9.6, 44.8 and 8.1 ps. Until they
-match within 2 ps, hold at the top's outputs should not be judged on these
-views alone: time it on the hand-off netlist and SPEF, or keep 22 ps of
-margin at SS and 8.1 ps at FF.
+- port skew 82.9 ps at SS (69.4 ps at TT, 61.7 ps at FF) against 50 ps,
+  from the seven ``dw_index`` port registers (``u_desc_table.write_index``),
+  whose clock gate was placed 100 um from them. The views carry their late
+  arrival, so setup and hold at ``dw_index`` read correctly on them.
+- clock skew across the hierarchy 123.5 ps at SS against 100 ps (own check),
+  from the same registers.
+- utilization 52.05% of the top's core against 52% (own check).
 
 The tile's views, which the top's flow and sign-off read, are written
-without three corrections that the top's view stage makes: the
+without three corrections that the top's view stage makes. The
 clock-to-output SDF is written with the 4 fF port load, which the table then
 adds again, the SDF's timing checks are read back with their late value for
 hold as well, and the output tables are neither moved onto the net's load
-nor derated. Each makes hold from the tiles' outputs read kinder on the
-views. This was found by reading the script and is not measured; the
-flat-timing check, which reads the tile's netlist, passes on R21 (hold
-+14.3 ps at SS, +5.0 ps at FF).
+nor derated. Each makes hold from the tiles' outputs read kinder
+on the views. This was found by reading the scripts and is not measured; the
+flat-timing check, which reads the tile's netlist, passes on R23.

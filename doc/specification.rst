@@ -516,8 +516,8 @@ the south strip (8.10 um), the tile row (57.78 um), the bus channel and the
 queue macros (46.8 um), the die is 652.320 x 142.560 um, 4.6:1. This
 outline was fixed at RTL freeze, and the floorplan keeps it, so a later
 change of the RTL moves the utilization instead. With the queue's second
-write-buffer entry the routed cells of R21 (6,737 um2), the macros and the
-tiles would fill about 52.1% of this core.
+write-buffer entry the routed cells and taps of R23 (6,877 um2), the macros
+and the tiles fill 52.05% of this core.
 
 The south strip holds the 2,080 operand registers with their inverters and
 port buffers (about 1,100 um2), the hold buffers at the operand inputs and the

@@ -9,35 +9,25 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top routed](runs/img/r21_top_final.png)
+![agu_top routed](runs/img/r23_top_final.png)
 
-The figures below come from run record R21, the first layout of the current
-RTL, whose request queue has a write buffer of one entry a bank (design
-review CR-16). Both levels were built with `make` in a fresh clone on an
-empty build folder, in parts rather than one `make signoff`: the tile to
-its views, then the top to its views beside the tile's sign-off run, then
-the top's sign-off run with `--record` beside the own checks. The tile
-`agu_tile` gives `SIGNOFF PASS` (27 passed, its record compared and equal to
-R20's). The top `agu_top` gives `SIGNOFF FAIL` on one check alone, goals:
-the die is 93,364 um2 against the 92,995 of the outline fixed at RTL freeze,
-because the floorplan still derived the die's width from the synthesized
-area and the new buffer entry widened it by 2.592 um. Every other check of
-the top passes: routed with no routing, DRC or LVS violation, within its IR
-budget, with +5.1 ps of setup at SS and +5.0 ps of hold at FF. Flat timing
-of both levels and the other own checks pass on the same build.
-
-The floorplan now keeps the fixed outline (commit 1fc0eaf). Its first
-build (R22, from R21's tile and synthesis) stopped in the place stage's
-global routing with GRT-0229 (a vertical edge's usage at 65,535 in the bus
-channel), which is not diagnosed, so the design is not signed off at its
-current RTL. At R21's cell area the fixed outline gives about 52.1%
-utilization against the top's 52%. The top's timing views are written as
-the tile's (design review CR-17), and `make handoff-check` times them
-against the port budgets; on R21 they differ from sign-off by up to 78.0 ps
-(setup to the outputs) and 22.0 ps (hold to the outputs at SS). Both misses
-stand in `signoff/pending`. Release 1.2 is still R16's build; R20, the last
-build that passed the sign-off command at both levels, is of the RTL before
-the queue's change. `runs/signoff.csv` holds R20's figures.
+The figures below come from run record R23, the layout of the current RTL
+on the outline fixed at RTL freeze, built with `make` in a fresh clone from
+R21's tile and the top's synthesis. The tile `agu_tile` gives `SIGNOFF PASS`
+(27 passed, its record equal to R20's). The top `agu_top` gives
+`SIGNOFF FAIL` on the clock check alone: seven port registers of
+`dw_index` (`u_desc_table.write_index`) are clocked 82.9 ps after the
+registers' mean at SS, against 50 ps, because their clock gate was placed
+100 um from them and the clock stage taps no net further than 90 um away.
+The goals check also names the pending row of the die area, which passes
+now and whose row is removed. Every other check of the top passes: routed
+with no routing, DRC or LVS violation, within its IR budget, with +5.6 ps
+of setup at SS and +5.0 ps of hold at FF. Of the own checks, the floorplan
+check fails on the top's utilization, 52.05% against 52%. The top's timing
+views match sign-off within 2 ps at SS and FF. These misses stand in
+`signoff/pending`. Release 1.2 is still R16's build, of the RTL before the
+request queue's change, and `runs/signoff.csv` holds R20's figures, the
+last build that passed the sign-off command at both levels.
 
 The RTL is frozen at commit 29a3877. The outlines are the tile's 73.872 x
 57.780 um and the top's 652.320 x 142.560 um, derived in the specification
@@ -47,23 +37,24 @@ The RTL is frozen at commit 29a3877. The outlines are the tile's 73.872 x
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +5.1 ps on the tile's views, +5.1 ps flat; routed and extracted | R16 and R21 (tile), R21 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.0 ps at FF, the worst over the corners, on the tile's views; flat: +14.3 ps at SS, +5.0 ps at FF | R16 and R21 (tile), R21 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +5.6 ps on the tile's views, +0.0 ps flat; routed and extracted | R16 and R23 (tile), R23 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.0 ps at FF, the worst over the corners, on the tile's views; flat: +9.0 ps at SS, +5.0 ps at FF | R16 and R23 (tile), R23 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.1 ps spread, routed | R16 |
-| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.9% routed, on R21's die of 654.912 um (about 52.1% on the fixed outline) | R06, R21 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 52.05% routed, fails | R06, R23 |
 | channels between tiles | at most 10 um | 6.05 um, kept free of cells | R11 |
-| SLVT share | at most 35% a level | tile 10.7%, top 3.5%, routed | R16, R21 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.18% worst rail | R06, R21 |
-| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R21 |
-| routing, DRC and LVS | no violation | both levels clean | R21 |
-| signal slew | 320 ps | top: 289.9 ps at SS | R21 |
-| top clock port skew and clock slew | 50 ps, 60 ps at TT | 27.5 ps (at SS); 41.3 ps at TT | R21 |
-| clock skew across the hierarchy (own check) | 100 ps at SS | 97.0 ps at SS, 95.8 ps at TT | R21 |
-| die area | at most 92,995 um2 (652.320 x 142.560 um) | top: 93,364 um2, fails | R21 |
-| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 25,491 (synthesis) | R01, R21 |
+| SLVT share | at most 35% a level | tile 10.7%, top 3.5%, routed | R16, R23 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.17% worst rail | R06, R23 |
+| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R23 |
+| routing, DRC and LVS | no violation | both levels clean | R23 |
+| signal slew | 320 ps | top: 285.7 ps at SS | R23 |
+| top clock port skew and clock slew | 50 ps, 60 ps at TT | 82.9 ps at SS, fails (69.4 at TT, 61.7 at FF); 44.7 ps at TT | R23 |
+| clock skew across the hierarchy (own check) | 100 ps at SS | 123.5 ps at SS, fails | R23 |
+| die area | at most 92,995 um2 (652.320 x 142.560 um) | top: 92,995 um2 | R23 |
+| top timing views against sign-off | within 2 ps | within 1.4 ps at SS and FF | R23 |
+| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 25,477 (synthesis) | R01, R23 |
 
 The figures come from the run records in `runs/`; the benches' figures come
 from `signoff run --only lock,design,bench` on each level.
@@ -135,27 +126,13 @@ targets, scan shift through every chain, four-state reset, register fanout,
 SLVT share, the tile's stage balance, the top's bump feed points, flat timing
 of both levels together and the clock tree across the hierarchy. With
 `SIGNOFF_FLAGS=--record` both sign-off runs write their figures to
-`runs/signoff.csv` instead of comparing them. In R13 the
-same targets were made from a clean clone on eight threads in parts, so that
-the tile's sign-off could run beside the top's build: the tile to its views,
-then the top to its views beside the tile's sign-off run (this build stopped
-at the clock stage's router crash, recorded and fixed in R13, and went on
-from the clock stage), then the top's sign-off run and the flat-timing and
-clock-tree checks beside the other own checks. The top's build takes about
-two and a half hours and its sign-off run about 25 minutes. In R14 a copy
-of that build was made again with `make` from the routing stage on (routing
-36 minutes, the clock stage 39, the ECO 37 on eight threads), and one
-`make signoff` on it ran both sign-off runs and the own checks: the tile
-passed, the top ended open on slack, and of the own checks 13 passed while
-flat timing and the clock-tree check failed. In R15 a copy of R14's build
-was made again from the clock stage on (the clock stage's four rounds 77
-minutes, the ECO 54, the route fix 40, on eight threads). In R16 a copy of
-R14's build was made again from the clock-tree stage on (the tree stage 7
-minutes, routing 50, the clock stage 74, the ECO 69, the route fix 12, the
-swap stage 4, on eight threads), and the top's sign-off run took 28
-minutes. In R21, on an empty build folder, the tile took 20 minutes to its
-views and the top 3 hours 32 minutes on eight threads (routing 64 minutes,
-the clock stage 73, the ECO 43), and the top's sign-off run 24 minutes.
+`runs/signoff.csv` instead of comparing them. The targets can be made in
+parts, so that the tile's sign-off runs beside the top's build: the tile to
+its views (about 20 minutes on eight threads), the top to its views beside
+the tile's sign-off run, then the top's sign-off run beside the own checks.
+On an empty build folder the top's stages take three and a half to four hours
+on eight threads (3 hours 47 minutes in R23), most of it in routing, the clock stage and the ECO, and
+its sign-off run about 25 minutes (R21, R23).
 
     make handoff handoff-check
 
@@ -169,11 +146,11 @@ only the kit's Liberty (the sequential cells from the hand-off's copy, whose
 clock gates stay clocked in the shift mode), the SRAM models and the tile's
 views, and fails where its worst setup or hold slack differs from the
 sign-off run's by more than 2 ps. It then times the top's SS and FF views
-alone in a wrapper against the port budgets and compares them with the
-netlist's port paths and the sign-off run's output figures, again within
-2 ps. Setup to the outputs cannot meet that, because a clock-to-output arc
-holds one table, written for hold (an open item in `signoff/pending`). The
-Lupine-AGU integration notes describe the views for the chip team.
+alone in a wrapper against the port budgets, each corner's hold view and
+setup view (`agu_top_SS_late.lib`) read as the minimum and maximum
+libraries, and compares them with the netlist's port paths and the sign-off
+run's output figures, again within 2 ps. The Lupine-AGU integration notes
+describe the views for the chip team.
 
 Other targets: `make place-tile`, `make views-placed-tile`, `make final-tile gds-tile views-tile`,
 `make gplace-top`, `make place-top`, `make route-top`, `make clock-eco-top` (the clock tree
