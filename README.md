@@ -22,9 +22,11 @@ registers' mean at SS, against 50 ps, because their clock gate was placed
 The goals check also names the pending row of the die area, which passes
 now and whose row is removed. Every other check of the top passes: routed
 with no routing, DRC or LVS violation, within its IR budget, with +5.6 ps
-of setup at SS and +5.0 ps of hold at FF. Of the own checks, the floorplan
-check fails on the top's utilization, 52.05% against 52%. The top's timing
-views match sign-off within 2 ps at SS and FF. These misses stand in
+of setup at SS and +5.0 ps of hold at FF. Of the own checks, 11 of 13
+pass: the clock-tree check fails on 123.5 ps of skew across the hierarchy
+at SS, from the same registers, and the floorplan check on the top's
+utilization, 52.05% against 52%. The top's timing views match sign-off
+within 1.4 ps at SS and FF. These misses stand in
 `signoff/pending`. Release 1.2 is still R16's build, of the RTL before the
 request queue's change, and `runs/signoff.csv` holds R20's figures, the
 last build that passed the sign-off command at both levels.
