@@ -421,10 +421,51 @@ proc book_stub {name stub} {
     dict set stubs $name [expr {$booked + $stub}]
 }
 
+# registers cut off from their leaf by a tile
+# In R23 the leaf of seven dw_index registers in the south strip stood 66 um
+# north of them, above u_tile4. Their clock crossed the
+# tile with 145 ps of slew at SS and came 95 ps after the mean, and no tap of
+# their gate's tree lay within reach. Such a register moves beside its leaf
+# in the first round, before the balance, which leaves it out until it is
+# measured on its new wires in the second.
+set relocated {}
+proc relocate_across_tiles {report} {
+    global block dbu relocated
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[is_tile $inst]} { lappend tiles [$inst getBBox] }
+    }
+    foreach inst [$block getInsts] {
+        if {[is_gate $inst] || [is_buffer $inst] || [is_tile $inst] || [is_ram $inst]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set leaf [driver_of [$iterm getNet]]
+        if {$leaf eq "NULL" || ![is_buffer [$leaf getInst]]} continue
+        lassign [iterm_xy $iterm] x y
+        lassign [iterm_xy $leaf] leaf_x leaf_y
+        set across 0
+        foreach box $tiles {
+            if {min($y, $leaf_y) < [$box yMin] && max($y, $leaf_y) > [$box yMax] &&
+                min($x, $leaf_x) < [$box xMax] && max($x, $leaf_x) > [$box xMin]} { set across 1 }
+        }
+        if {!$across} continue
+        lassign [[$leaf getInst] getLocation] new_x new_y
+        $inst setLocation $new_x $new_y
+        $inst setPlacementStatus PLACED
+        lappend relocated [$inst getName]
+        puts $report [format "%-48s moved from (%.1f, %.1f) to its leaf %s at (%.1f, %.1f)" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[$leaf getInst] getName] \
+            [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+    }
+    puts $report "registers moved to their leaf across a tile: [llength $relocated]"
+    return $relocated
+}
+
 proc balance {report last} {
     global block dbu branch_tolerance wire_delay tap_reach tap_loads delay_step slew_reach tap_slew buffer_prefix
-    global net_slews stubs
+    global net_slews stubs relocated
     lassign [register_arrivals] mean arrivals
+    foreach name $relocated { dict unset arrivals $name }
     set far_pins [far_pins $last]
     set net_slews [clock_net_slews]
     set stubs {}

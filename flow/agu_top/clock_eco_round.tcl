@@ -35,6 +35,9 @@ set before [net_pins]
 set masters [inst_masters]
 remove_fillers
 global_route -start_incremental
+if {$round == 1} {
+    foreach name [relocate_across_tiles $report] { dict unset masters $name }
+}
 if {$round <= $branch_rounds} {
     balance $report [expr {$round == $branch_rounds}]
 } else {
