@@ -132,6 +132,56 @@ proc trim_hold_buffers {report} {
     flush $report
 }
 
+# smaller delay cells where the kept ones have room
+# Hold repair places HB4xp67 only, and in R23 8,899 of them (908 um2) put the
+# top 42 um2 over its utilization limit. Each HB4xp67 whose loads lie within
+# 10 um takes the smallest of HB1xp67, HB2xp67 and HB3xp67 that leaves the
+# ECO's hold margin at its output.
+proc shrink_hold_buffers {report} {
+    global block hold_margin
+    set shrunk 0
+    set saved 0.0
+    foreach cell [get_cells -filter "ref_name == HB4xp67_ASAP7_75t_R"] {
+        set name [get_full_name $cell]
+        set pin [get_pins $name/Y]
+        if {[get_property $pin slack_min] < $hold_margin + 5.0} continue
+        set inst [$block findInst $name]
+        if {[reach_from $inst] > 10.0} continue
+        set original [[$inst getMaster] getName]
+        set area [master_area [$inst getMaster]]
+        set kept 0
+        foreach master {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            if {[get_property $pin slack_min] >= $hold_margin} { set kept 1; break }
+        }
+        if {!$kept} {
+            replace_cell $cell [lindex [get_lib_cells */$original] 0]
+            continue
+        }
+        incr shrunk
+        set saved [expr {$saved + $area - [master_area [$inst getMaster]]}]
+    }
+    puts $report [format "HB4xp67 made smaller: %d, %.1f um2 saved" $shrunk $saved]
+    puts $report "after that: [slacks]"
+    flush $report
+}
+
+proc reach_from {inst} {
+    lassign [$inst getLocation] x y
+    set reach 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    expr {double($reach) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
 # endpoints that the hold repair leaves short
 # repair_timing -hold gave up (RSZ-0064) on an input path whose setup could
 # not take an HB4xp67, about 70 ps at SS: dw_data[47] to its write register
@@ -407,7 +457,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # nets were left without a route and the stage stopped ("unrouted nets
     # remain" after detailed routing)
     global_route -start_incremental
-    if {$round == 1} { trim_hold_buffers $report }
+    if {$round == 1} {
+        trim_hold_buffers $report
+        shrink_hold_buffers $report
+    }
     if {$round <= 2} { repair $report } else { touch_up_only $report }
     legalize_changed $masters
     puts $report "nets routed again: [unroute_touched $before]"
