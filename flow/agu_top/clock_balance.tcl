@@ -985,6 +985,32 @@ proc trim {report last} {
         set arrival [late_arrival $iterm]
         set wanted [expr {$arrival - $late}]
         set best [trim_tap $taps $changed $iterm $wanted]
+        # The last round splits nothing, so a single register behind a line
+        # of buffers is tried again from each buffer further down, below the
+        # long wire. In R24's first trim round a clone of collect_store 107 um
+        # from its leaf came 97 ps after the mean, and its leaf was reached
+        # from the gate no sooner than from any tap within reach.
+        if {![llength $best] && $last && [llength $names] == 1} {
+            set cell $inst
+            while {[is_buffer $cell]} {
+                set loads {}
+                foreach load [[[output_iterm $cell] getNet] getITerms] {
+                    if {[$load isInputSignal]} { lappend loads $load }
+                }
+                if {[llength $loads] != 1} break
+                set lower [lindex $loads 0]
+                set cell [$lower getInst]
+                if {![is_buffer $cell]} break
+                set lower_arrival [late_arrival $lower]
+                set best [trim_tap $taps $changed $lower [expr {$lower_arrival - $late}]]
+                if {[llength $best]} {
+                    set iterm $lower
+                    set inst $cell
+                    set arrival $lower_arrival
+                    break
+                }
+            }
+        }
         if {![llength $best]} {
             if {$splittable} {
                 dict lappend splits $net_name $iterm
