@@ -93,9 +93,16 @@ $(TOP)/route_fix.sha: $(TOP)/eco.odb FORCE
 $(TOP)/route_fix.odb: $(TOP)/route_fix.sha
 	$(call openroad_stage,agu_top,route_fix,NUM_CORES=$(TOP_ROUTE_CORES))
 
+# delay cells made smaller on extracted parasitics, their nets routed again
+$(TOP)/delay_trim.sha: $(TOP)/route_fix.odb FORCE
+	$(call content_stamp,$@,$(TOP)/route_fix.odb flow/agu_top/delay_trim.tcl flow/agu_top/eco_common.tcl flow/agu_top/eco_extract.tcl flow/agu_top/tile_margin.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+
+$(TOP)/delay_trim.odb: $(TOP)/delay_trim.sha
+	$(call openroad_stage,agu_top,delay_trim,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))
+
 # the last setup misses, closed by threshold-voltage swaps on extracted parasitics
-$(TOP)/vt_fix.sha: $(TOP)/route_fix.odb FORCE
-	$(call content_stamp,$@,$(TOP)/route_fix.odb flow/agu_top/vt_fix.tcl flow/agu_top/eco_common.tcl flow/agu_top/eco_extract.tcl flow/agu_top/tile_margin.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
+$(TOP)/vt_fix.sha: $(TOP)/delay_trim.odb FORCE
+	$(call content_stamp,$@,$(TOP)/delay_trim.odb flow/agu_top/vt_fix.tcl flow/agu_top/eco_common.tcl flow/agu_top/eco_extract.tcl flow/agu_top/tile_margin.tcl flow/common/flow.tcl $(TOP_SDC) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB))
 
 $(TOP)/vt_fix.odb: $(TOP)/vt_fix.sha
 	$(call openroad_stage,agu_top,vt_fix,TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) NUM_CORES=$(TOP_ROUTE_CORES) OPENROAD_EXE=$(OPENROAD))

@@ -29,9 +29,9 @@ foreach {corner tile_lib} [list slow $::env(TILE_LIB) fast $::env(TILE_FAST_LIB)
     read_liberty -corner $corner [file join $platform_dir lib NLDM fakeram7_64x256.lib]
     read_liberty -corner $corner $tile_lib
 }
-read_stage route_fix
+read_stage delay_trim
 set_wire_parasitics
-read_routed_parasitics route_fix [file join $build_dir vt_fix.spef]
+read_routed_parasitics delay_trim [file join $build_dir vt_fix.spef]
 set ::clock_tree_built 1
 read_flow_constraints
 source flow/agu_top/tile_margin.tcl
