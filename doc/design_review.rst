@@ -374,3 +374,17 @@ timing budgets, clocks and resets) were reviewed in the same way.
        against the port budgets. On R23 every family matches sign-off
        within 1.4 ps at SS and FF.
      - ``make handoff-check``
+   * - CR-18
+     - The clock stage could reach a late register only from a net of its
+       own gate's tree within 90 um. In R23 the leaf of the seven
+       ``dw_index`` registers in the south strip stood 66 um north of them,
+       above ``u_tile4``, and the gate 100 um away. Their clock crossed the
+       tile with 145 ps of slew at SS, and they stayed 95 ps after the mean:
+       port skew 82.9 ps at SS against 50.
+     - high
+     - A register whose leaf stands on the far side of a tile is moved
+       beside the leaf before the first branch round (specification, Floorplan
+       and clocking). In the last trim round, which splits nothing, a single
+       late register is also fed from a tap near the buffers below its long
+       wire. R25: port skew 32.0 ps at SS, registers 511.2 to 584.4 ps.
+     - the clock stage's report; the sign-off clock check

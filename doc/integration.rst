@@ -254,7 +254,7 @@ netlist, SPEF and SDC in a fresh ``sta`` session, with only the kit's Liberty
 hand-off views. It compares the worst setup slack at SS and the worst hold
 slack at SS and FF, in both modes, with the sign-off run's figures, and fails
 on a difference of more than 2 ps. On R23, R16, R14 and R13 every figure agreed
-within 0.3 ps (on R12 within 1.1 ps). The differences come from the reference register:
+within 0.3 ps (on R12 within 1.1 ps), and on R25 within 0.8 ps. The differences come from the reference register:
 the hand-off SDC names one for all three corners, the sign-off run one for
 each corner.
 
@@ -268,6 +268,8 @@ timed on the hand-off netlist, and that of the paths to the outputs with the
 sign-off run's own figures for output paths, which the netlist must match as
 well. The pair of models is read as the chip would read it. A difference of
 more than 2 ps fails. On R23 every family agreed within 1.4 ps at SS and FF.
+On R25 the SS output setup family failed at 2.4 ps (Open items), and every
+other family agreed within 0.7 ps.
 
 Open items
 ----------
@@ -284,18 +286,17 @@ views were written without the derate and the port slews and with
 ``scan_en`` free (design review CR-17), so hold at the top's outputs should
 be timed on its hand-off netlist and SPEF rather than on those views.
 
-R23 is the layout of the current RTL on the fixed outline. It passes every
-check of the sign-off command but the top's port skew, flat timing passes
-(setup +0.0 ps and hold +9.0 ps at SS, hold +5.0 ps at FF), and its views
-match sign-off within 1.4 ps. Open on R23:
+R25 is the layout of the current RTL on the fixed outline. Both levels
+pass the sign-off command, and every own check passes: flat timing (setup
++0.1 ps and hold +6.1 ps at SS, hold +5.0 ps at FF), the clock skew across
+the hierarchy (82.9 ps at SS) and the top's utilization (51.94%). It has not
+been handed off as a release. Open on R25:
 
-- port skew 82.9 ps at SS (69.4 ps at TT, 61.7 ps at FF) against 50 ps,
-  from the seven ``dw_index`` port registers (``u_desc_table.write_index``),
-  whose clock gate was placed 100 um from them. The views carry their late
-  arrival, so setup and hold at ``dw_index`` read correctly on them.
-- clock skew across the hierarchy 123.5 ps at SS against 100 ps (own check),
-  from the same registers.
-- utilization 52.05% of the top's core against 52% (own check).
+- the top's SS setup view (``agu_top_SS_late.lib``) gives the worst output
+  setup slack, at ``dw_ready``, as 256.9 ps, and sign-off 259.4 ps. The
+  2.4 ps lie on the pessimistic side but beyond the 2 ps that
+  ``make handoff-check`` allows; the hand-off netlist reads 258.6 ps. Every
+  other family of both corners agrees within 0.7 ps.
 
 The tile's views, which the top's flow and sign-off read, are written
 without three corrections that the top's view stage makes. The
@@ -304,4 +305,4 @@ adds again, the SDF's timing checks are read back with their late value for
 hold as well, and the output tables are neither moved onto the net's load
 nor derated. Each makes hold from the tiles' outputs read kinder
 on the views. This was found by reading the scripts and is not measured; the
-flat-timing check, which reads the tile's netlist, passes on R23.
+flat-timing check, which reads the tile's netlist, passes on R25.

@@ -411,6 +411,14 @@ buffer counts 25 ps at SS. The tiles' pins are balanced but get no
 buffer of their own, which came 44 to 55 ps late at the end of their 300 um
 wires (run record R11).
 
+A register whose leaf buffer stands on the far side of a tile is moved beside
+the leaf before the first branch round, which leaves it out, and is balanced
+from the second round on its new wires. Its data and scan nets are routed
+again with the clock's. In R23 the leaf of the seven ``dw_index`` registers
+in the south strip stood 66 um north of them, above ``u_tile4``. Their clock
+crossed the tile with 145 ps of slew at SS and came 95 ps after the mean,
+and no tap of their gate's tree lay within 90 um.
+
 Two trim rounds follow the two branch rounds. A move to another tap missed
 its aim by tens of picoseconds, while the registers under one leaf buffer lie
 within a few picoseconds of each other and a delay buffer ahead of a cell
@@ -442,12 +450,16 @@ could otherwise be moved neither way, and stayed the design's latest, 42 to
 round, a pin reached more than 30 ps after its net's driver moves, with the
 net's other late pins, onto a copy of the driver beside it, fed from the
 driver's own input; a copy at the late pins' centre hung its input wire on
-the net above and slowed that net's other loads (run record R15). An SRAM
+the net above and slowed that net's other loads (run record R15). The last
+round splits nothing, so there a single late register whose subtree finds
+no tap is tried again from each buffer further down its line, below the
+long wire. In R24 that fed a ``collect_store`` clone, 107 um from its leaf
+and 71 ps after the mean, from its gate's output 74 um away. An SRAM
 takes the delay buffers that bring it nearest its aim, up to half a step
 after it: held to the 10 ps tolerance, one was left 14 ps early in the last
 round and ended 58 ps before the mean, 105 ps before the latest register
-(R19). After the two trim rounds the registers lay within 505.6 to 571.9 ps at SS
-(R20).
+(R19). After the two trim rounds the registers lay within 511.2 to 584.4 ps
+at SS, one of them more than 40 ps from the mean of 543.7 ps (R24).
 
 Clock gates with a wide fanout are split by location. Each skid entry has one
 pair of gates for each tile's lanes, so that no gated tree spans more than
@@ -516,8 +528,13 @@ the south strip (8.10 um), the tile row (57.78 um), the bus channel and the
 queue macros (46.8 um), the die is 652.320 x 142.560 um, 4.6:1. This
 outline was fixed at RTL freeze, and the floorplan keeps it, so a later
 change of the RTL moves the utilization instead. With the queue's second
-write-buffer entry the routed cells and taps of R23 (6,877 um2), the macros
-and the tiles fill 52.05% of this core.
+write-buffer entry the routed cells and taps of R25 (6,782 um2), the macros
+and the tiles fill 51.94% of this core. Of that, 820 um2 are hold delay
+cells. Hold repair places only HB4xp67. The ECO gives each one that its trim
+keeps the smallest delay cell (HB1xp67 to HB3xp67) that leaves its 5 ps
+hold margin, and its repair then adds HB4xp67 again, so a stage after the
+route fix does the same on the extracted wires with 7 ps. Without that
+stage R24 ended at 52.02%.
 
 The south strip holds the 2,080 operand registers with their inverters and
 port buffers (about 1,100 um2), the hold buffers at the operand inputs and the

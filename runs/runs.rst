@@ -114,6 +114,15 @@ R23    agu_top     route fix        n/a       n/a       n/a        n/a       0  
 R23    agu_top     swap stage       +5.6      0         5.0        n/a       0      n/a
 R23    agu_tile    sign-off         +22.6     0         +6.1 (FF)  0         0      2,339
 R23    agu_top     sign-off         +5.6      0         +5.0 (FF)  0         0      6,705
+R24    agu_top     ECO, 1st round   -121.5    -750      -13.4      n/a       n/a    n/a
+R24    agu_top     ECO, 2nd round   -20.1     -34       4.7        n/a       n/a    n/a
+R24    agu_top     ECO, 3rd round   -20.1     -34       4.9        n/a       0      n/a
+R24    agu_top     route fix        n/a       n/a       n/a        n/a       0      n/a
+R24    agu_top     swap stage       +6.6      0         5.0        n/a       0      n/a
+R24    agu_top     sign-off         +6.6      0         +4.8 (SS)  0         0      6,679
+R25    agu_top     delay cells      -2.4      n/a       4.3        n/a       0      n/a
+R25    agu_top     swap stage       +6.7      0         5.0        n/a       0      n/a
+R25    agu_top     sign-off         +6.7      0         +5.0 (FF)  0         0      6,610
 =====  ==========  ===============  ========  ========  =========  ========  =====  ===========
 
 Records: R01 trial synthesis and the lanes per tile, R02 tile placed at 1.0
@@ -129,7 +138,7 @@ the hold figure at repair counts 30 ps of extra margin at the tiles), R11 top
 with a slew limit at the tiles' pins, the clock stage after routing, the ECO
 in two rounds and the route fix (the ECO row is extracted, its DRC the
 router's markers), R12 top built with make from a clean checkout, with the
-ECO's hold-buffer trim and touch-up (its ECO row as R11's), R13 with the SRAMs' own clock branch, the tile's views with their derate and port slews, and the ECO extracted every round (the hold figures of its ECO rows count 30 ps of extra margin at the tiles' pins), R14 with the setup uncertainty kept at the tiles' clock pins, slow nets split by the ECO and the clock stage's taps kept off moving branches (built with make from R13's build, from the routing stage on; R14b a trial of the ECO with delay buffers at early-clocked registers, whose third round stopped), R15 with the clock stage's trim rounds (built with make from R14's build, from the clock stage on; R15a a trial of the trim rounds with the split copy at the late pins' centre, stopped after the clock stage; the route-fix row's DRC is the router's markers, which sign-off's DRC deck and LVS did not flag), R16 with the ungated registers' tree grafted onto the clock gates' tree and the threshold-voltage swap stage after the route fix (built with make from R14's build, from the clock-tree stage on; its first sign-off ran before the swap stage existed, and the swap stage's row is its own extraction), R17 with the tiles measured midway in the clock stage and clock buffers in the swap stage (built with make from R16's build, from the clock stage on; its sign-off failed on slew and port skew, and its route-fix and swap rows' DRC is the router's markers, which sign-off's DRC deck and LVS did not flag), R18 built with make from a clean clone, on the tile's views written for hold and with the clock stage's tap rules (the ECO rows' DRC is the ECO routing's markers; the swap stage's row is its own extraction), R19 with the clock stage's late subtrees fed from earlier taps (built with make from R18's build, from the clock stage on; stopped in its route fix, its ECO rows' DRC the ECO routing's markers after the last round), R20 with clock gates' outputs as taps and the SRAMs rounded to their aim (built as R19; its ECO rows' DRC the ECO routing's markers after the last round, the swap stage's row its own extraction), R21 both levels built from a clean clone on an empty build folder with the queue's write buffer of one entry a bank and the top's views written as the tile's (its top's sign-off failed on the die area alone; its ECO rows' DRC the ECO routing's markers after the last round, the swap stage's row its own extraction), R22 the fixed outline on R21's tile and synthesis (stopped in the place stage's global routing on GRT-0229), R23 the fixed outline with the top's placement density at 0.40, the ECO's hold-buffer trim at its own margin and the top's views in hold and setup pairs (R22 and R23 share a record; R23's ECO rows' DRC the ECO routing's markers after the last round, the swap stage's row its own extraction; its top's sign-off failed on port skew). From R08 on, clock-tree and global-route
+ECO's hold-buffer trim and touch-up (its ECO row as R11's), R13 with the SRAMs' own clock branch, the tile's views with their derate and port slews, and the ECO extracted every round (the hold figures of its ECO rows count 30 ps of extra margin at the tiles' pins), R14 with the setup uncertainty kept at the tiles' clock pins, slow nets split by the ECO and the clock stage's taps kept off moving branches (built with make from R13's build, from the routing stage on; R14b a trial of the ECO with delay buffers at early-clocked registers, whose third round stopped), R15 with the clock stage's trim rounds (built with make from R14's build, from the clock stage on; R15a a trial of the trim rounds with the split copy at the late pins' centre, stopped after the clock stage; the route-fix row's DRC is the router's markers, which sign-off's DRC deck and LVS did not flag), R16 with the ungated registers' tree grafted onto the clock gates' tree and the threshold-voltage swap stage after the route fix (built with make from R14's build, from the clock-tree stage on; its first sign-off ran before the swap stage existed, and the swap stage's row is its own extraction), R17 with the tiles measured midway in the clock stage and clock buffers in the swap stage (built with make from R16's build, from the clock stage on; its sign-off failed on slew and port skew, and its route-fix and swap rows' DRC is the router's markers, which sign-off's DRC deck and LVS did not flag), R18 built with make from a clean clone, on the tile's views written for hold and with the clock stage's tap rules (the ECO rows' DRC is the ECO routing's markers; the swap stage's row is its own extraction), R19 with the clock stage's late subtrees fed from earlier taps (built with make from R18's build, from the clock stage on; stopped in its route fix, its ECO rows' DRC the ECO routing's markers after the last round), R20 with clock gates' outputs as taps and the SRAMs rounded to their aim (built as R19; its ECO rows' DRC the ECO routing's markers after the last round, the swap stage's row its own extraction), R21 both levels built from a clean clone on an empty build folder with the queue's write buffer of one entry a bank and the top's views written as the tile's (its top's sign-off failed on the die area alone; its ECO rows' DRC the ECO routing's markers after the last round, the swap stage's row its own extraction), R22 the fixed outline on R21's tile and synthesis (stopped in the place stage's global routing on GRT-0229), R23 the fixed outline with the top's placement density at 0.40, the ECO's hold-buffer trim at its own margin and the top's views in hold and setup pairs (R22 and R23 share a record; R23's ECO rows' DRC the ECO routing's markers after the last round, the swap stage's row its own extraction; its top's sign-off failed on port skew), R24 the clock stage with registers moved beside leaves across a tile and the ECO's delay cells made smaller (built with make from R23's routed database, from the clock stage on; its top's sign-off failed only on a pending row left for the clock check it passed), R25 with the delay-cell stage after the route fix (built with make from R24's build, from that stage on; R24 and R25 share a record; the delay-cell row is that stage's result as the swap stage extracted it, the swap stage's row its own extraction). From R08 on, clock-tree and global-route
 rows have propagated clocks, and the overflow of a placement row is that of
 the place stage's own global route. The
 R04 and R06 slacks are from extracted parasitics with propagated clocks; the

@@ -9,27 +9,23 @@ built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as the top partition `agu_top`
 with eight hardened address tiles `agu_tile` of four lanes each, two 128 x 64
 descriptor-table macros and four 64 x 256 request-queue macros.
 
-![agu_top routed](runs/img/r23_top_final.png)
+![agu_top routed](runs/img/r25_top_final.png)
 
-The figures below come from run record R23, the layout of the current RTL
-on the outline fixed at RTL freeze, built with `make` in a fresh clone from
-R21's tile and the top's synthesis. The tile `agu_tile` gives `SIGNOFF PASS`
-(27 passed, its record equal to R20's). The top `agu_top` gives
-`SIGNOFF FAIL` on the clock check alone: seven port registers of
-`dw_index` (`u_desc_table.write_index`) are clocked 82.9 ps after the
-registers' mean at SS, against 50 ps, because their clock gate was placed
-100 um from them and the clock stage taps no net further than 90 um away.
-The goals check also names the pending row of the die area, which passes
-now and whose row is removed. Every other check of the top passes: routed
-with no routing, DRC or LVS violation, within its IR budget, with +5.6 ps
-of setup at SS and +5.0 ps of hold at FF. Of the own checks, 11 of 13
-pass: the clock-tree check fails on 123.5 ps of skew across the hierarchy
-at SS, from the same registers, and the floorplan check on the top's
-utilization, 52.05% against 52%. The top's timing views match sign-off
-within 1.4 ps at SS and FF. These misses stand in
-`signoff/pending`. Release 1.2 is still R16's build, of the RTL before the
-request queue's change, and `runs/signoff.csv` holds R20's figures, the
-last build that passed the sign-off command at both levels.
+The figures below come from run record R25, the layout of the current RTL
+on the outline fixed at RTL freeze. Its top was built with `make` from
+R23's routed database on, through the clock stage, the ECO and a stage that
+gives the hold repair's delay cells their smallest size, and its tile is
+R21's. Both levels give `SIGNOFF PASS`: the tile `agu_tile` with 27 passed
+(its record equal to R20's, run R23), the top `agu_top` with 28 passed,
+setup +6.7 ps at SS, hold +5.0 ps at FF and port skew 32.0 ps at SS. Every
+own check passes on R25, the clock skew across the hierarchy at 82.9 ps and
+the top's utilization at 51.94%. The two sign-off runs come from separate
+builds, not from one `make signoff` on an empty build folder. One hand-off
+check misses: the top's SS setup view reads the worst output setup slack
+2.4 ps below sign-off, on the pessimistic side, against the 2 ps allowed
+(`signoff/pending`, integration notes). `runs/signoff.csv` holds R25's
+figures. Release 1.2 is still R16's build, of the RTL before the request
+queue's change.
 
 The RTL is frozen at commit 29a3877. The outlines are the tile's 73.872 x
 57.780 um and the top's 652.320 x 142.560 um, derived in the specification
@@ -39,24 +35,24 @@ The RTL is frozen at commit 29a3877. The outlines are the tile's 73.872 x
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +5.6 ps on the tile's views, +0.0 ps flat; routed and extracted | R16 and R23 (tile), R23 |
-| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.0 ps at FF, the worst over the corners, on the tile's views; flat: +9.0 ps at SS, +5.0 ps at FF | R16 and R23 (tile), R23 |
+| core clock at SS, setup | 1.0 GHz | tile: +22.6 ps; top: +6.7 ps on the tile's views, +0.1 ps flat; routed and extracted | R16 and R23 (tile), R25 |
+| hold at SS and FF | met | tile: +6.1 ps at FF; top: +5.0 ps at FF, the worst over the corners, on the tile's views; flat: +6.1 ps at SS, +5.0 ps at FF | R16 and R23 (tile), R25 |
 | tile port-to-port latency | at most 9 cycles, same in every format | 4 | tile bench |
 | block latency | at most 22 cycles | 11 | top bench, workload |
 | throughput | 8 x LANES lanes a cycle | 32 lanes a cycle with LANES = 4 | top bench, workload |
 | tile stage balance | within 100 ps of the slowest | 29.1 ps spread, routed | R16 |
-| utilization | tile 60%, top 52% | tile 58.6% routed; top 52.05% routed, fails | R06, R23 |
+| utilization | tile 60%, top 52% | tile 58.6% routed; top 51.94% routed | R06, R25 |
 | channels between tiles | at most 10 um | 6.05 um, kept free of cells | R11 |
-| SLVT share | at most 35% a level | tile 10.7%, top 3.5%, routed | R16, R23 |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.17% worst rail | R06, R23 |
-| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R23 |
-| routing, DRC and LVS | no violation | both levels clean | R23 |
-| signal slew | 320 ps | top: 285.7 ps at SS | R23 |
-| top clock port skew and clock slew | 50 ps, 60 ps at TT | 82.9 ps at SS, fails (69.4 at TT, 61.7 at FF); 44.7 ps at TT | R23 |
-| clock skew across the hierarchy (own check) | 100 ps at SS | 123.5 ps at SS, fails | R23 |
-| die area | at most 92,995 um2 (652.320 x 142.560 um) | top: 92,995 um2 | R23 |
-| top timing views against sign-off | within 2 ps | within 1.4 ps at SS and FF | R23 |
-| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 25,477 (synthesis) | R01, R23 |
+| SLVT share | at most 35% a level | tile 10.7%, top 2.3%, routed | R16, R25 |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.165%; top 2.18% worst rail | R06, R25 |
+| register fanout after cloning | at most 24 sinks | every register at most 24 at both levels, routed | R25 |
+| routing, DRC and LVS | no violation | both levels clean | R23 (tile), R25 |
+| signal slew | 320 ps | top: 287.3 ps at SS | R25 |
+| top clock port skew and clock slew | 50 ps, 60 ps at TT | 32.0 ps at SS (27.5 at TT, 28.5 at FF); 49.9 ps at TT | R25 |
+| clock skew across the hierarchy (own check) | 100 ps at SS | 82.9 ps at SS | R25 |
+| die area | at most 92,995 um2 (652.320 x 142.560 um) | top: 92,995 um2 | R25 |
+| top timing views against sign-off | within 2 ps | within 0.7 ps, but SS output setup 2.4 ps pessimistic, fails | R25 |
+| cells, planned | tile 26,000, top 17,000 | tile 13,629, top 25,477 (synthesis) | R01, R25 |
 
 The figures come from the run records in `runs/`; the benches' figures come
 from `signoff run --only lock,design,bench` on each level.
@@ -133,8 +129,9 @@ parts, so that the tile's sign-off runs beside the top's build: the tile to
 its views (about 20 minutes on eight threads), the top to its views beside
 the tile's sign-off run, then the top's sign-off run beside the own checks.
 On an empty build folder the top's stages take three and a half to four hours
-on eight threads (3 hours 47 minutes in R23), most of it in routing, the clock stage and the ECO, and
-its sign-off run about 25 minutes (R21, R23).
+on eight threads (3 hours 47 minutes in R23, before the delay-cell stage,
+which took 19 minutes in R25), most of it in routing, the clock stage and
+the ECO, and its sign-off run about 25 to 30 minutes (R23, R25).
 
     make handoff handoff-check
 
